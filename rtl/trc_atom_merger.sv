@@ -7,6 +7,7 @@ module trc_atom_merger
   input  logic                                cfg_enable,
   input  logic                                flush_request,
   input  logic [4:0]                          queue_count,
+  input  logic [10:0]                         trace_level,
   input  logic                                record_live,
   input  logic                                record_waypoint,
   input  logic [LANES-1:0]                    waypoint_mask,
@@ -38,7 +39,10 @@ module trc_atom_merger
   end
 
   // EVENTS
-  // The enable state follows the core copy of ENABLE, and a change joins a record only while the queue has room.
+  // The enable state follows the core copy of ENABLE, and a change joins a record only while the queue has room
+  // and the trace buffer is below its stall level, so that repeated flushes cannot overfill a buffer that is not
+  // drained.
+  logic buffer_high_q;
   logic tracing;
   logic flush_pending;
   logic record_active;
@@ -47,12 +51,16 @@ module trc_atom_merger
   logic atb_flush_join;
 
   assign record_active = record_live & ~rst_q;
-  assign event_open = record_active & (queue_count < 5'(QUEUE_THRESHOLD));
+  assign event_open = record_active & (queue_count < 5'(QUEUE_THRESHOLD)) & ~buffer_high_q;
   assign enable_join = event_open & cfg_enable & ~tracing;
   assign disable_join = event_open & ~cfg_enable & tracing;
   assign atb_flush_join = event_open & flush_pending;
   assign flush_join = disable_join | atb_flush_join;
   assign record_traced = enable_join | (record_active & tracing & ~disable_join);
+
+  always_ff @(posedge clk) begin
+    buffer_high_q <= trace_level >= 11'(STALL_LEVEL);
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -103,12 +111,23 @@ module trc_atom_merger
   end
 
   // RECORD ENTRY
+  // The first entry after a reset or restart starts with an alignment packet even when it is only a flush, because
+  // the rows before the reset may end inside a packet.
   logic [LANES-1:0] waypoint_valid;
+  logic             restart_align;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      restart_align <= 1'b1;
+    end else if (entry_valid) begin
+      restart_align <= 1'b0;
+    end
+  end
 
   assign waypoint_valid = waypoint_mask & {LANES{record_traced}};
 
   always_comb begin
-    entry.align = enable_join | sync_take;
+    entry.align = enable_join | sync_take | (restart_align & flush_join);
     entry.trace_on = enable_join;
     entry.cc_valid = cc_valid;
     entry.cc_count = cc_count;
