@@ -1,0 +1,175 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements
+and the plan. They worked concrete cases through it and reported only faults that they could show with a failing
+case. Every fix below is in the plan and the interface specification. A second review of the fixed plan found
+five more cases, listed after the first.
+
+Testbench runs are named by their ``+test`` plusarg.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The atom buffer holds 7 atoms, lanes 0 and 1 are conditional branches and lane 2 is an indirect jump. Lane 0
+       fills the buffer, lane 1 opens a new one that lane 2 closes, and the full buffer was sent after the
+       waypoint, so the decoder placed its outcomes after the jump.
+     - serious
+     - The buffer holds 8 atoms, so a record fills it at most once and only before its first waypoint. The fill
+       packet has its own position ahead of the waypoints.
+     - directed
+   * - R2
+     - Interrupts at lane 3 and at lane 5 of two 8-commit records gave the same bytes, and inside a run of equal
+       counts the cycle was lost as well.
+     - serious
+     - Exception and interrupt packets carry their lane, and the coder ends its run at the trap's record.
+     - directed
+   * - R3
+     - A sync placed at a record boundary had no current address, and atoms and the open run straddled it, so a
+       decoder starting there walked from the wrong branch and cycle.
+     - serious
+     - A due sync is taken at the next waypoint and sent with its full target and lane, and the run ends there.
+     - directed, workload (decoded from every sync)
+   * - R4
+     - Records of 7, 8, 7 and 8 commits with one record in four carrying 7 requests took 5 back-end cycles per 4
+       records, so the core stalled one cycle in five with the buffer nearly empty.
+     - serious
+     - The back end reads the two head entries and fills the slots across the entry boundary.
+     - workload (no stall cycle with the buffer below STALL_LEVEL)
+   * - R5
+     - A write pointer advanced at the row register let a read reach the newest row one edge before its write.
+     - minor
+     - The write pointer and the not-empty flag advance at the SRAM write.
+     - directed (drain with one row in the buffer)
+   * - R6
+     - The kit's SRAM model ORs a write into the old word and drives X while ``ce_in`` is low, so any run past the
+       first wrap read two rows ORed together.
+     - minor
+     - Our own behavioural model of the macro, and the bank mux captures only in the cycle after the read.
+     - workload (wraps the 1,280 rows twice), directed
+   * - R7
+     - With the buffer full and ``atb_ready`` low, stall records still made entries (run close, a saturating stall
+       counter, syncs, flush and enable events), and the seventeenth entry was lost.
+     - serious
+     - A 40-bit run counter, events held as flags that join the next entry, and a queue threshold of 5 of 16 with
+       the run-closing record counted.
+     - full
+   * - R8
+     - ``core_rst_n`` with a beat waiting cleared the write pointer (three Gray bits at once), so old rows were sent
+       again or a valid beat was dropped. ``atb_rst_n`` alone let the core overwrite unsent rows.
+     - serious
+     - Every crossing is reset from both resets, the ATB master finishes the row in its own register, and the trace
+       restarts with a sync.
+     - core_reset, atb_reset, resets
+   * - R9
+     - A new flush after an old mark had drained raised ``atb_afready`` at once with 34 KB still inside, and a core
+       reset during a flush left ``atb_afready`` low for ever.
+     - serious
+     - A pending flag on the ATB side, the mark carried with the padded row, and a core reset that answers a
+       pending flush once the master holds no row.
+     - flush, core_reset
+   * - R10
+     - The parity of the toggle handshake made a core reset after two ring writes keep ENABLE at 0, and an ATB
+       reset left ``atb_id`` at 0, the null ID.
+     - serious
+     - When any reset ends, the whole configuration is copied again and the status returns again.
+     - ring, core_reset, atb_reset
+   * - R11
+     - With 3 rows in the row FIFO and ``atb_ready`` low, reads issued on a room flag two cycles old lost a row to
+       an X read.
+     - serious
+     - A read is issued only while the free entries exceed the reads in flight.
+     - full
+   * - R12
+     - ``retire_stall`` rose late under a core reset, and ``atb_id`` could change under a waiting beat.
+     - minor
+     - ``retire_stall`` is set asynchronously by ``core_rst_n``, the records lost during a core reset are
+       specified, and ``atb_id`` is loaded when a row starts.
+     - core_reset, ring
+   * - R13
+     - The record queue, slots and packer (54,000 cells) were placed in a middle-third band of about 8,070 um2,
+       80 to 90% full, with the outer thirds under 5%.
+     - serious
+     - The record queue is stored in lane slices under the capture flops, the slots and packer spread over the
+       middle half, and no region may exceed 60% local density.
+     - first placement, density script and congestion map
+   * - R14
+     - The stage budget was 110 to 135 ps too generous. A scan flop's clock-to-Q at SS, setup, skew and clock OCV
+       leave about 440 ps, and lane 0 sits about 200 um from the centre.
+     - serious
+     - A transport stage S2 between lane decode and the loops, the budget rewritten, and the extra stage counted
+       in the queue threshold.
+     - placed timing at SS
+   * - R15
+     - Fed from every M9 strap, the block showed almost no drop, while the cluster's drop adds to it.
+     - serious
+     - The block takes 1%, measured from both ends of every M9 strap with every SRAM at 3 mW, and the cluster
+       keeps 1%.
+     - sign-off ir check with sources at both ends of every M9 strap
+   * - R16
+     - Covering the SRAM hold by clock lead alone needed 40 to 50 ps of lead at SS, which breaks 60 ps of skew
+       over all core_clk sinks.
+     - serious
+     - The lead is capped at 25 ps at SS, the rest of the hold comes from delay cells in the pin channels, counted
+       in the cell budget, and skew is counted over every sink.
+     - clock tree report, skew script
+   * - R17
+     - 12,000 padded scan flops alone take about 4,700 um2, so the cell area estimate was low.
+     - minor
+     - Cells are taken as about 11,000 um2 and the outline as about 455 x 101 um, set from the first synthesis.
+     - first synthesis report, outline derivation in the plan
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A core parked for 13 minutes gives more than 2^40 stall cycles, and the 40-bit run counter wrapped to a
+       short run.
+     - serious
+     - At the counter's maximum the cycle-count packet is sent with N = 2^40 and a new run starts with the same
+       count.
+     - the model self-test (the testbench cannot reach 2^40 cycles)
+   * - S2
+     - After an ATB reset alone, old rows were drained with a gap and the trace resumed in the middle of a packet.
+     - serious
+     - The core domain holds a trace restart during the ATB reset, everything held is discarded, and the trace
+       restarts at a row boundary with alignment, trace-on and a sync.
+     - atb_reset
+   * - S3
+     - A decoder that starts after a lost row or in a wrapped capture found no packet boundary and so no sync.
+     - serious
+     - An alignment packet (eight ``0xFF`` bytes, a run that no other packet sequence holds) starts every entry
+       that holds a sync and every trace.
+     - directed (decode from an arbitrary offset), the model self-test
+   * - S4
+     - Between the end of a core reset and the arrival of the configuration, records were accepted and not traced.
+     - serious
+     - ``retire_stall`` stays high until the core domain holds its first configuration copy.
+     - core_reset
+   * - S5
+     - A ring reset alone returned the registers to their reset values while both domains kept the old
+       configuration.
+     - serious
+     - When the ring reset ends, the whole configuration (reset values) is copied to both domains, so tracing
+       stops with a flush and ``atb_id`` becomes 0x10.
+     - ring_reset, ring

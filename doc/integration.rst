@@ -1,0 +1,197 @@
+=================================
+Celadonite-TRC integration notes
+=================================
+
+.. |tbd| replace:: *to be filled*
+
+.. contents::
+   :local:
+   :depth: 1
+
+Celadonite-TRC is the instruction trace encoder of one core. It takes the core's retire bus, writes a
+cycle-accurate trace into its own 40 KB buffer and sends the trace out over an ATB master. It is configured over
+the cluster's register ring. The cluster places one instance in the strip between each core and its L2 slice, 96 in
+all, and every instance is the same hardened block (level ``trc``, cell ``trc_top``) with no strap. These notes give
+what the cluster owner needs to drop the block in. The port behaviour is specified in the interface specification.
+
+
+Outline and pins
+================
+
+The block is a rectangle of about 455 x 101 um (about 4.5:1), long axis east to west. The final outline is set at
+the first synthesis and frozen with the RTL (|tbd|). The block abuts the core on its north edge and the L2 slice on
+its south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Pins
+     - Placement
+   * - North
+     - ``retire_data[511:0]``, ``retire_stall``, ``core_clk``, ``core_rst_n``
+     - Retire lanes in order from lane 0 at the west end to lane 7 at the east end. ``retire_stall``,
+       ``core_clk`` and ``core_rst_n`` at the centre.
+   * - South
+     - ``atb_valid``, ``atb_data[127:0]``, ``atb_bytes[3:0]``, ``atb_id[6:0]``, ``atb_afready``,
+       ``atb_ready``, ``atb_afvalid``, ``atb_syncreq``, ``atb_clk``, ``atb_rst_n``
+     - In the middle of the edge, in the gap of the SRAM row, facing the L2 slice.
+   * - West
+     - ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_clk``, ``ring_rst_n``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - Ring input, its clock and reset, and the scan ports.
+   * - East
+     - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - Ring output.
+
+Signals use M1 to M7, and the supply pins are the block's M9 straps.
+
+The SRAM row lies flush with the south edge. The ring enters at the west edge and leaves at the east edge, so
+instances placed side by side chain with short wires between neighbours.
+
+
+Reserved tracks
+===============
+
+Every fifth track of M6 and M7, in one regular pattern over the whole block, is reserved for the cluster's
+core-to-L2 routing. The block puts no shape on these tracks, supply straps included. Both layers have a 64 nm pitch,
+so there is one reserved track every 320 nm. That is about 1,420 vertical M7 tracks across the width, for wires
+between the core and the L2 slice, and about 315 horizontal M6 tracks across the height. The phase of the pattern
+on each layer is set by the block's rule script, and the LEF abstract shows the reserved tracks open. The cluster's
+router may use them without touching the block.
+
+
+Power
+=====
+
+The block's supply pins are its M9 straps. They run north to south over the whole height and continue into the
+core and the L2 slice, so the cluster's grid joins them at the block's north and south edges. M8 and M9 inside the
+block carry power only.
+
+The static IR budget of 2% per rail is shared because the drops add.
+
+=======================================================  ======  ===============
+Share                                                    Budget  At 0.7 V (TT)
+=======================================================  ======  ===============
+Cluster, from its sources to the block's edges           1%      7 mV
+Block, from both ends of every M9 strap to its cells     1%      7 mV
+=======================================================  ======  ===============
+
+The block's share is met with sources at both ends of every M9 strap and with every SRAM taken as active at 3 mW
+(60 mW for the 20 macros). The cluster must therefore hold its own drop within 1% up to the north and south ends of
+every M9 strap of every instance. The block's total power at the sustained workload is |tbd| (sign-off power
+check with the workload's activity).
+
+
+Timing at the ports
+===================
+
+Port budgets are external delays counted from the mean arrival of the clock at the block's registers, not from
+the clock pin. The cluster times its side against the block's mean insertion delay, which the Liberty views carry
+(|tbd| from the clock tree report). Setup uncertainty is 3% of the period and hold uncertainty 8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 18 48
+
+   * - Ports
+     - Clock
+     - Outside budget
+     - Meaning for the cluster
+   * - ``retire_data``
+     - core_clk
+     - 276 ps in
+     - The core's data must arrive within 276 ps of the clock edge at the block's registers. The block keeps
+       689.7 - 276 - 20.7 = 393 ps.
+   * - ``retire_stall``
+     - core_clk
+     - 345 ps out
+     - The block drives the pin within 689.7 - 345 - 20.7 = 324 ps of the edge, and the core has 345 ps.
+   * - ``atb_*`` inputs and outputs
+     - atb_clk
+     - 563 ps each way
+     - The block keeps 1250 - 563 - 37.5 = 649.5 ps on each side.
+   * - ``ring_*`` inputs and outputs
+     - ring_clk
+     - 5 ns each way
+     - The block keeps 10 - 5 - 0.3 = 4.7 ns on each side.
+   * - ``scan_*`` (shift mode only)
+     - all three
+     - 4 ns each way
+     - The block keeps 10 - 4 - 0.3 = 5.7 ns on each side.
+
+Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver. Outputs are timed with 5 fF, except ``ring_out_*`` and
+``scan_out`` with 10 fF because they leave the strip. The three functional clocks are asynchronous to each other,
+and the block needs no timing relation between them. In scan shift the tester drives all three clock pins at
+10 ns in phase.
+
+
+Resets
+======
+
+``core_rst_n``, ``atb_rst_n`` and ``ring_rst_n`` are active low, asynchronous and independent. Each must be held
+low for at least 40 ns with all three clocks running, and they may be asserted and released in any order. The block
+synchronizes each of them itself. Each reset alone has one outcome, whatever traffic was in flight.
+
+- ``retire_stall`` is high while ``core_rst_n`` is low and until the block has its configuration after the reset.
+  The core may treat the stall as it does any other.
+- During ``atb_rst_n`` the ATB master drives ``atb_valid`` and ``atb_afready`` low and drops a waiting beat, so the
+  same reset should also reset the ATB port of the L2 slice.
+- During ``ring_rst_n`` the block drives ``ring_out_valid`` low, so a frame in flight through this instance is lost.
+  The ring master should repeat frames after a ring reset.
+
+
+Register ring addressing
+========================
+
+The block is a node of the cluster's daisy-chained register ring (8 data bits plus valid, on ``ring_clk``). Nodes
+are addressed by position, so all 96 instances are identical and need no strap or ID pin.
+
+- A frame carries a hop count (HOP). A node that sees HOP = 0 and RESP = 0 serves the frame and marks it served.
+  Any other node passes it on with HOP - 1, and served frames pass unchanged.
+- To reach the node at position p after the ring master (counting from 0), the master sends HOP = p.
+- Every node delays every byte by 2 ``ring_clk`` cycles. With the 96 trace nodes alone, a frame returns to the
+  master 192 cycles (1.92 us) after it left.
+- Register ID (address 0x00) reads 0xC7, which lets the master check which positions hold a trace encoder.
+
+The frame format and the register map are in the interface specification.
+
+
+Hand-off views
+==============
+
+The make flow of the block builds the views below. They are planned deliverables, and none of them has been built
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - View
+     - Content
+     - State
+   * - GDS
+     - Merged layout of the routed block
+     - not built yet
+   * - LEF abstract
+     - Outline, pins, obstructions, with the reserved M6 and M7 tracks open
+     - not built yet
+   * - Liberty
+     - Timing models at SS, TT and FF for all three clocks
+     - not built yet
+   * - Netlist
+     - Routed gate-level Verilog
+     - not built yet
+   * - SPEF
+     - Extracted parasitics of the routed block
+     - not built yet
+   * - SDC
+     - Constraints for the ``func`` and ``shift`` modes
+     - not built yet
+   * - Rule scripts
+     - The scripts that make the manufacturability rules (padding, reserved tracks, clock layers) from the kit
+     - not built yet
+
+The layout views (GDS, LEF, Liberty, SPEF and the routed netlist) need a routed block. The cluster drops in all 96
+instances from these views alone, without touching the block.

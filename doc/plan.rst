@@ -1,0 +1,522 @@
+==========================
+Celadonite-TRC design plan
+==========================
+
+.. |cell_area| replace:: *to be filled from the first synthesis*
+.. |tbd| replace:: *to be filled*
+
+.. contents::
+   :local:
+   :depth: 1
+
+Celadonite-TRC turns the retire stream of one server core into a cycle-accurate byte-stream trace. In every core
+cycle it takes the 512-bit retire bus, reduces the record to a commit count, conditional-branch outcomes and
+waypoint targets, codes these into variable-length packets, packs the packets into 32-byte rows and stores the rows
+in a 40 KB trace buffer of 20 SRAMs. An ATB master on its own clock drains the buffer. The block never drops a
+record, and its only back-pressure is a stall request to the core.
+
+One instance sits in the strip between each core and its L2 slice, 96 per chip, and every instance is the same
+hardened block. We close it as one level, ``trc``, with top module ``trc_top``, in ASAP7 at 1.45 GHz. About 80,000
+cells and 20 macros fit one sign-off level, and the block is already the unit that the cluster places 96 times, so a
+partition would only add abstracts and a split IR budget.
+
+The ports, packet formats, encoding rules, registers and reset behaviour are specified in the interface
+specification. This plan covers the implementation and derives its sizes and margins. Figures marked as to be
+filled come from runs that have not been made yet, and each names the run that will give it.
+
+
+Clocks and modes
+================
+
+==========  ===========  ==================  ======================  ===========================================
+Clock       Period       Setup / hold unc.   Pin                     Contents
+==========  ===========  ==================  ======================  ===========================================
+core_clk    689.655 ps   20.7 ps / 8 ps      north edge, centre      capture to SRAM write, SRAM read, stall
+atb_clk     1250 ps      37.5 ps / 8 ps      south edge, centre      row FIFO read side, ATB master
+ring_clk    10 ns        300 ps / 8 ps       west edge               ring node, register file
+==========  ===========  ==================  ======================  ===========================================
+
+The setup uncertainty is 3% of each period. The three clocks are asynchronous to each other, and every crossing
+between them is a Gray-coded FIFO pointer or a toggle handshake behind a two-flop synchronizer (``trc_sync``).
+
+There are two modes. In ``func`` the three clocks run as above and ``scan_en`` is 0. In ``shift`` the tester
+drives all three clock pins at 10 ns in phase, ``scan_en`` is 1, and every scan path is timed as one synchronous
+group with 300 ps of setup uncertainty. Sign-off uses the kit's SS, TT and FF corners with 5% OCV, and 10% on the
+SRAM, whose only view is typical.
+
+
+Units and pipeline
+==================
+
+Every unit is one module in ``rtl/`` with the prefix ``trc_``. The packet-slot count is the parameter ``SLOTS``,
+planned at 6 and accepted from 3 to 8. It is set after the first synthesis to bring the block nearest 80,000 placed
+cells.
+
+====================  =============================  ===========  ================================================
+Unit                  Module                         Clock        Job
+====================  =============================  ===========  ================================================
+Capture               ``trc_capture``                core         input flops under the pins, lane decode, commit
+                                                                  count, atom and waypoint masks
+Run-length coder      ``trc_rlc``                    core         runs of equal commit count into cycle-count
+                                                                  packets
+Atom merger           ``trc_atom_merger``            core         class-1 outcomes in lane order into the atom
+                                                                  buffer, closed at waypoints and when full
+Sync generator        ``trc_sync_gen``               core         sync causes and the packed byte counter
+Record queue          ``trc_record_queue``           core         16 entries, stored in lane slices under the
+                                                                  capture flops
+Packet slots          ``trc_slot`` (SLOTS copies)    core         one packet each per cycle, targets compressed
+Byte packer           ``trc_packer``                 core         packets into a 64-byte window, full rows out
+Trace buffer          ``trc_trace_buffer``           core         20 SRAMs as 5 banks of 4 columns, pointers
+Row FIFO              ``trc_row_fifo``               core to atb  4 rows, Gray pointers, reads against credits
+ATB master            ``trc_atb_master``             atb          two beats per row, flush handshake
+Ring node             ``trc_ring_node``              ring         frame forwarding and serving
+Registers             ``trc_regs``                   ring         register file and status
+Configuration copy    ``trc_cfg_cdc``                ring to all  configuration out, status back, by toggles
+Stall control         ``trc_stall``                  core         thresholds and the ``retire_stall`` flop
+Wrappers              ``trc_clock_gate``,            any          kit cells and the SRAM behind wrappers
+                      ``trc_sync``,
+                      ``trc_reset_sync``,
+                      ``trc_sram``
+====================  =============================  ===========  ================================================
+
+Front end
+---------
+
+The front end (capture, coder, merger) takes one record per cycle and never stalls. It has four stages:
+
+- S0, the input flops under the pins. The reserved lane bits 58:48 are not registered.
+- S1, lane decode, commit count and prefix counts per half of the bus, beside each lane.
+- S2, transport to the centre of the block, whole-record prefix counts, segment masks and outcome compaction.
+- S3, the atom merger and the run-length coder, ending in the record queue write.
+
+S2 exists because lane 0 sits about 200 um from the centre, which is a whole stage of wire (see Stage budget).
+Everything that can be computed ahead of the S3 loops is computed in S1 and S2. Two loops close in one cycle in S3:
+
+- the atom loop (fill-level add, shift-in of the record's outcomes, flush select),
+- the cycle-count loop (compare of K with the open run, 40-bit run counter, close select).
+
+Flush, enable and sync-request events wait as flags and join the next record in S3, so a stalled core adds exactly
+one entry (the record that closes the last run).
+
+Back end
+--------
+
+The back end reads the two head entries of the record queue in each cycle and hands up to SLOTS requests in program
+order to the slots, across the entry boundary, so short records do not leave slots idle. Slot ``k`` compresses its
+target against the nearest earlier waypoint of the same group or against the last-address register, which is
+updated once per group. The compression therefore has no loop through the packer.
+
+The slots code the group held in the slot request registers, and a two-entry group FIFO separates them from the
+packer. The packer holds the head group in a register while it is split, computes prefix sums of the packet lengths,
+compacts the group into one contiguous string of at most 32 bytes in the string register (a larger group is split at
+a packet boundary), and rotates it into the 64-byte staging window by the fill level. The fill-level add and the
+rotate are the packer's only loop. Each full row passes from the packer's row register to the trace buffer's row
+register, and from there over the 256-bit row bus to repeater registers above each column group, which write the
+SRAMs.
+
+Trace buffer and row FIFO
+-------------------------
+
+Row r lives in bank r mod 5 at index r div 5. The pointers count bank and index separately, so no divider is
+needed. Consecutive rows rotate through the banks, and a write has priority over a read of the same bank, so a read
+waits at most one cycle. The write pointer and the not-empty flag advance at the SRAM write itself, so a read never
+reaches a row before its write.
+
+The read side issues a read only while the row FIFO's free entries exceed the reads already in flight. It selects
+the bank in a registered 5:1 mux in each column group in the cycle after the read, and writes the row FIFO. The ATB
+master takes a row from the FIFO into its own register and sends it as two beats.
+
+
+Stage budget
+============
+
+The core-clock budget per stage at SS is derived from the period. Clock-to-Q is taken from the kit's SS Liberty for
+``SDFHx1_ASAP7_75t_R``, which gives 71 to 93 ps at 0.7 to 2.9 fF, and we take the upper end because every flop is a
+scan flop.
+
+=============================================  ==========  ============
+Item                                           ps          Remaining ps
+=============================================  ==========  ============
+Period                                         689.655     689.7
+Setup uncertainty (3%)                         20.7        669.0
+OCV on the data path (5% of about 600 ps)      30          639.0
+OCV on the clock paths (5% of about 500 ps)    25          614.0
+Scan-flop clock-to-Q at SS                     90          524.0
+Setup                                          25          499.0
+Skew                                           60          439.0
+=============================================  ==========  ============
+
+About 440 ps remain for logic and wire. Repeated M4 costs about 0.8 ps per um at SS, so a stage that keeps about
+280 ps for logic (14 to 18 gate levels) can cross at most about 200 um of wire.
+
+The outline is about 455 um wide (see Floorplan). Lane ``i`` of the retire bus lands at about 28 + 57 i um from
+the west edge, so lane 0 is 227.5 - 28 = 199 um from the centre. That is one whole stage of wire, so S2 only
+carries the record to the centre and does light logic. The row bus runs from the row register near the centre to
+column groups whose far ends are also about 200 um away, so it gets one repeater register stage above each column
+group.
+
+
+Record queue threshold
+======================
+
+After the write that brings the queue to its threshold, entries keep arriving until the stall has reached the core
+and the pipeline has drained.
+
+=================================================================  =======
+Source                                                             Entries
+=================================================================  =======
+Stall latency from the crossing write to the pin                   4
+Core latency (valid lanes in the two cycles after it samples)      2
+Records already in S0 to S3                                        4
+The stall record that closes the last run                          1
+Total                                                              11
+=================================================================  =======
+
+With 16 entries, the threshold can be at most 16 - 11 = 5, so QUEUE_THRESHOLD is 5. The 40-bit run counter never
+forces a packet during a stall shorter than about 12.6 minutes (2^40 cycles at 1.45 GHz), and at the counter's
+maximum the packet is sent and a new run starts, which is one entry per 2^40 cycles. Flush and enable flags join a
+record only below the threshold, so they do not add to the count.
+
+
+Trace buffer stall level
+========================
+
+STALL_LEVEL must leave room for everything that can still reach the buffer after the write that crosses it. We
+count bytes. PAD is taken as a whole row, because a flush that finds the current row empty pads a whole row.
+
+=======================================  =====
+Request                                  Bytes
+=======================================  =====
+ALIGN (alignment 8, trace-on 1)          9
+CC (cycle count)                         7
+FATOM                                    2
+PAD (up to a whole row)                  32
+FILL                                     2
+W0 to W7 (8 x (atom 2 + waypoint 8))     80
+Plain sum of every position              132
+=======================================  =====
+
+The plain sum cannot occur. A record with eight waypoints has no conditional lane, so it has no FILL and no atom
+packet ahead of any waypoint, and after a flush the buffer is empty, so FATOM and the atom packet of W0 exclude each
+other. Each further conditional lane removes a waypoint of 8 bytes and adds at most one atom packet of 2. The
+largest entry is therefore 9 + 7 + 2 + 32 + 8 x 8 = 114 bytes.
+
+Downstream of the record queue, a group holds up to SLOTS packets of at most 10 bytes, which is 80 bytes at the
+largest accepted SLOTS of 8. The back end has these stages between the queue and the SRAM write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Still in flight after the crossing write
+     - Bytes
+   * - Record queue, 16 entries
+     - 16 x 114 = 1,824
+   * - Records still arriving (see Record queue threshold), 11 entries
+     - 11 x 114 = 1,254
+   * - Slot request registers, one group
+     - 80
+   * - Packer group register, one group
+     - 80
+   * - Group FIFO, two groups
+     - 160
+   * - Packer head group register, one group
+     - 80
+   * - Packer string register
+     - 32
+   * - Staging window
+     - 63
+   * - Packer row register, trace buffer row register, column registers
+     - 3 x 32 = 96
+   * - Total
+     - 3,669
+
+3,669 bytes fill at most 115 rows (114.7 rounded up), so the largest safe STALL_LEVEL is 1,280 - 115 = 1,165. We
+use 1,152, which leaves 13 rows (416 bytes) for the one cycle in which the registered buffer-level flag of the
+front end lags the level. A further register stage in the back end lowers the largest safe value, so STALL_LEVEL
+must be derived again whenever the back end changes.
+
+Events add nothing to the sum. A flush or enable joins a record only while the buffer holds fewer than
+STALL_LEVEL rows, and the record that it joins is one of the entries above, whose 114 bytes already hold its CC,
+FATOM and PAD. Software can therefore toggle CTRL.ENABLE as often as it likes while the ATB port is held off.
+
+
+Drain rate and row FIFO depth
+=============================
+
+While ``atb_ready`` is high the ATB master sends 16 bytes per ``atb_clk`` cycle, which is 12.8 bytes per ns or 8.83
+bytes per core cycle. The packer can write up to 32 bytes per core cycle, 46.4 bytes per ns, which is 3.6 times the
+drain rate. The buffer absorbs bursts, and only a trace whose average exceeds 8.83 bytes per core cycle raises the
+stall. At the peak rate with the ATB draining, the buffer fills from empty to STALL_LEVEL in 36,864 / (46.4 - 12.8)
+= about 1,100 ns, or about 1,590 core cycles.
+
+The row FIFO must cover the round trip from the ATB side freeing an entry to a new row being ready on the ATB side,
+at one row per two ``atb_clk`` cycles (2.5 ns).
+
+===========================================================  =================  =========
+Step                                                         Cycles             ns
+===========================================================  =================  =========
+Read pointer through the synchronizer into core_clk          up to 3 core       2.07
+Credit check and read issue                                  1 core             0.69
+SRAM read                                                    1 core             0.69
+Registered bank mux                                          1 core             0.69
+Row FIFO write                                               1 core             0.69
+Write pointer through the synchronizer into atb_clk          up to 3 atb        3.75
+Master takes the row                                         1 atb              1.25
+Round trip                                                                      9.83
+===========================================================  =================  =========
+
+In 9.83 ns the master sends 9.83 / 2.5 = 3.9 rows, so 4 rows of FIFO keep it busy at the full rate. The row in the
+master's own register adds 2.5 ns of slack. We check the gap-free drain in the full run of the testbench, which
+drains a full buffer with ``atb_ready`` high (beats per ``atb_clk`` cycle during the drain, |tbd|).
+
+
+Memories
+========
+
+The 20 SRAMs are the kit's ``fakeram_256x64``, 16.72 x 42 um, single port, read in 218 ps, with 50 ps setup and
+hold, 139 signal pins on the left edge in M4 and an obstruction on M1 to M4. They are instantiated through
+``trc_sram``. Column ``c`` holds bytes 8c to 8c+7 of each row and rows are always written whole, so the macro's
+write mask is not used.
+
+The kit's simulation model ORs each write into the old word and drives X whenever ``ce_in`` is low. We use our own
+behavioural model (plain write, read data valid in the cycle after the read) in every simulation and name it as the
+macro's model. The timing of the SRAM comes only from its typical view, so its figures are estimates at SS and FF,
+and they take the 10% derate at every corner.
+
+
+Resets
+======
+
+Each clock has its own active-low reset (``core_rst_n``, ``atb_rst_n``, ``ring_rst_n``), asserted asynchronously
+and released through a two-stage reset synchronizer (``trc_reset_sync``) in each domain that uses it. All other
+flops use a synchronous reset from a registered copy of the synchronized reset, one register stage per region, so
+every functional flop maps to a scan flop and the reset is timed like data. The exceptions are the synchronizers and
+the ``retire_stall`` flop, which is set asynchronously by ``core_rst_n``.
+
+Each crossing is reset from both resets. Either reset clears the pointers and toggles on both sides, asserted
+asynchronously through that side's reset synchronizer and released in that side's clock. The reset of one domain
+alone therefore leaves every crossing in a state that both sides agree on.
+
+The minimum reset length follows from the slowest clock that a reset reaches. Because every crossing is reset from
+both sides, each of the three resets reaches the ring side of the configuration and status handshakes.
+
+=================================================================  ===============
+Step                                                               ring_clk cycles
+=================================================================  ===============
+Synchronizer output asserted (asynchronous)                        0
+Regional reset register                                            1
+Functional flops take the synchronous reset                        1
+A toggle already inside a two-flop synchronizer is flushed out     2
+Total                                                              4
+=================================================================  ===============
+
+Four ring cycles are 40 ns, which is 58 core cycles and 32 ATB cycles. Each reset must be held for at least 40 ns
+with all three clocks running.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle of about 4.5:1, sized from the first synthesis for 55% utilization with the SRAMs
+counted in both the cell area and the outline.
+
+- A\ :sub:`cells` is the area of the synthesized cells after scan replacement, plus one site (0.054 x 0.27 um =
+  0.0146 um2) on each side of every cell with five or more signal pins, plus the SRAM hold cells. From the first
+  synthesis it is |cell_area|.
+- A\ :sub:`sram` = 20 x 16.72 x 42 = 14,045 um2.
+- A\ :sub:`core` = (A\ :sub:`cells` + A\ :sub:`sram`) / 0.55.
+- W = sqrt(4.5 x A\ :sub:`core`) and H = A\ :sub:`core` / W, with H rounded up to whole rows of 0.27 um and W to
+  whole sites.
+
+The plan's estimate of A\ :sub:`cells` is about 11,000 um2. A padded scan flop (``SDFHx1``, 1.35 x 0.27 um plus
+two sites) is 0.394 um2, so 12,000 of them alone take about 4,700 um2. That gives A\ :sub:`core` = 25,045 / 0.55 =
+45,536 um2, W = 452.7 um and H = 100.6 um, about 455 x 101 um. The floorplan script computes the outline from the
+netlist and does not hold it as a constant.
+
+Placement
+---------
+
+Rows run east to west. No placement region may exceed 60% local density, which our density script measures after
+every placement.
+
+- The SRAMs form one row along the south edge, flush with the core edge. The five banks of a column group sit
+  together, groups 0 and 1 west of the centre and groups 2 and 3 east of it. Neighbouring macros are mirrored in
+  pairs so that their pin edges face a shared channel, ten channels in all.
+- The SRAM row takes 20 x 16.72 = 334.4 um of the 455 um edge. The remaining 120 um hold the ten pin channels and
+  a gap in the middle of the row for the row FIFO, the ATB master and the ``atb_*`` pins.
+- Each pin channel holds the hold cells of two macros, at most 740 cells or about 43 um2, which needs about 2 um of
+  width at 55%. The rest of the channel width is for pin escape.
+- The capture flops, the S1 lane decode and the record queue's lane slices sit under their pins along the north
+  edge, lane 0 at the west end, so the largest storage is spread over the whole width.
+- The S2 transport registers, the merger, the coder and the central fields of the record queue sit in the middle
+  third. The slots and the packer sit south of them above the SRAM gap, spread over the middle half of the width.
+- The row-bus repeater registers sit above each column group.
+- The ring node sits at the west end beside ``ring_in_*`` and the scan pins, and its output registers at the east
+  end beside ``ring_out_*``. The 455 um between them cost about 360 ps of the 10 ns ring period.
+- ``retire_stall`` comes from a flop beside its pin at the north centre.
+
+Pins
+----
+
+- The ``retire_data`` lanes are placed on the north edge in lane order from west to east, with ``retire_stall``,
+  ``core_clk`` and ``core_rst_n`` at the centre.
+- The ``atb_*`` ports, ``atb_clk`` and ``atb_rst_n`` are placed on the south edge in the gap of the SRAM row.
+- ``ring_in_*``, ``ring_clk``, ``ring_rst_n`` and the scan ports are placed on the west edge.
+- ``ring_out_*`` is placed on the east edge.
+
+Signals are placed on M1 to M7. M8 and M9 carry power only.
+
+
+Clock tree
+==========
+
+``core_clk`` enters at the north centre and runs as a trunk along the long axis on M5 to M7. The tree is built from
+the trunk to 60 ps of skew over every core_clk sink, SRAM clock pins included. ``atb_clk`` serves the middle of the
+south edge and ``ring_clk`` the west end with the ring output registers at the east end. Clock nets above the last
+buffer level route on M5 to M7 only.
+
+Clock gates are instantiated through ``trc_clock_gate`` for every register group with an enable (record queue
+entries, slot and group registers, the staging window, FIFO entries, configuration registers), with ``scan_en`` on
+the test enable.
+
+SRAM hold and clock lead
+------------------------
+
+The SRAM needs more hold than the tree can give by clock lead alone, so the lead is capped and the rest comes from
+delay cells in the pin channels. The hold check at an SRAM input, at FF where it is tightest, is derived below.
+
+===============================================================  ==========
+Item                                                             ps
+===============================================================  ==========
+SRAM hold, 50 ps with the 10% derate of a typical-only view      55
+Hold uncertainty                                                 8
+Required at the pin                                              63
+Launch clock-to-Q at FF (kit, about 35 ps, 5% early derate)      -33
+SRAM clock lead at FF (25 ps at SS, scaled by 0.52 to FF)        -13
+Left for delay cells at a macro with full lead                   17
+Left for delay cells at a macro with no lead                     30
+===============================================================  ==========
+
+The FF to SS ratio of 0.52 is that of ``BUFx2`` in the kit's Liberty (12.8 ps against 24.4 ps). A hold buffer
+(``HB1xp67``) gives 11 to 13 ps at FF after the early derate, so a pin needs 2 to 3 of them, and up to 5 where the
+wire is short and clock OCV adds to the check. Each SRAM has 74 inputs that need them (64 data, 8 address,
+``we_in``, ``ce_in``), so the 20 macros take 1,480 x 2 = 2,960 to 1,480 x 5 = 7,400 cells, or 173 to 431 um2. The
+hold cells have two signal pins and get no padding. They are counted in the cell budget and in the channel widths.
+
+The lead is capped at 25 ps at SS, inside the 60 ps of skew, because a larger lead breaks the skew over all sinks.
+An early SRAM clock costs setup on write data, address, ``we_in`` and ``ce_in``, and gives the read more time. The
+write path from a repeater register keeps 689.7 - 20.7 - 25 (lead) - 55 (setup) - 90 - 30 (OCV) - 130 (five hold
+cells at SS) = about 340 ps for wire, so it is not critical.
+
+The measured lead and skew come from the clock tree report and our skew script (|tbd|).
+
+
+Power grid
+==========
+
+The grid uses the M1 and M2 rails, straps on M5 to M7, and an M8 and M9 mesh that carries power only. The block's
+supply pins are its M9 straps, which run north to south and continue into the core and the L2 slice. We assume that
+the cluster's grid reaches them only at the block's north and south edges. The SRAMs join the grid through M5
+straps over their M4 supply pins. No strap lies on a reserved M6 or M7 track.
+
+The static IR budget is 2% per rail, and it is shared between the levels because their drops add in series from
+the cluster's sources to the block's cells.
+
+=========================================================  ======  ===============
+Share                                                      Budget  At 0.7 V (TT)
+=========================================================  ======  ===============
+Cluster, from its sources to the block's edges             1%      7 mV
+Block, from both ends of every M9 strap to its cells       1%      7 mV
+Total per rail                                             2%      14 mV
+=========================================================  ======  ===============
+
+The block's share is measured by the sign-off ir check with sources at both ends of every M9 strap and every SRAM
+at 3 mW (60 mW for the 20 macros), and the logic at the sustained workload's activity (|tbd|).
+
+
+Manufacturability rules
+=======================
+
+A flow script makes the rules from the installed kit at build time, and they only tighten it.
+
+- Every cell with five or more signal pins (scan flops and most complex gates among them) gets one site of padding
+  on each side.
+- Every fifth track of M6 and M7, in one pattern over the whole block, is reserved for the cluster's core-to-L2
+  routing and holds no shape of the block, supply straps included. With a 64 nm pitch on both layers that is a
+  reserved track every 320 nm, about 1,420 reserved M7 tracks across the width and 315 reserved M6 tracks across
+  the height.
+- Clock nets above the last buffer level are held to M5 to M7.
+
+A rules report on the routed block must show no clock trunk wire below M5 apart from via stacks to pins, every
+such cell padded, and no block shape in a reserved track. The LEF abstract shows the reserved tracks open.
+
+
+Scan
+====
+
+The block has full scan in 16 chains of equal length (within one flop), stitched by location after the first
+global placement. About 15,000 flops give chains of about 940, so one load takes about 9.4 us at 100 MHz.
+
+- A chain that crosses clock domains gets a lockup latch at each crossing.
+- The reset synchronizers have asynchronous resets and no scan twin, so they stay off the chains, and the scan
+  script lists them.
+- A chain never ends on the first stage of a synchronizer.
+
+A scan shift simulation through every chain checks the stitching.
+
+
+Cell types
+==========
+
+LVT cells are used freely, and SLVT cells are limited to 32% of the cells. At the planned 80,000 placed cells that
+is 25,600 SLVT cells. The hold cells (up to 7,400) count in the total, so the share falls as they are added. The
+SLVT share after placement and repair is |tbd|.
+
+
+Budgets at the first synthesis
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Planned
+     - Measured (run)
+   * - Cells after synthesis, SLOTS = 6
+     - about 70,000 (record queue 16,000, slots 15,000, packer 25,000)
+     - |tbd| (first synthesis)
+   * - Placed cells after scan, tree and repair
+     - about 80,000, hold cells included
+     - |tbd| (first placement)
+   * - Flops
+     - about 15,000, 16 chains of about 940
+     - |tbd| (first synthesis)
+   * - Cell area with padding
+     - about 11,000 um2
+     - |cell_area|
+   * - Outline
+     - about 455 x 101 um
+     - |tbd| (outline derivation after the first synthesis)
+   * - Worst local density
+     - at most 60%
+     - |tbd| (first placement, density script)
+   * - Core-clock logic and wire per stage
+     - about 440 ps
+     - |tbd| (placed timing at SS)
+   * - SRAM clock lead and core_clk skew
+     - at most 25 ps and 60 ps
+     - |tbd| (clock tree report, skew script)
+   * - Static IR drop, block share
+     - at most 1%
+     - |tbd| (sign-off ir check)
+   * - SLVT share
+     - at most 32%
+     - |tbd| (first placement)
+   * - Records per core cycle, sustained workload
+     - 1.0
+     - |tbd| (workload run)
