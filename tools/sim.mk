@@ -1,0 +1,71 @@
+# FILES
+# The RTL list is the one in design.json, so sign-off and these runs read the same files.
+BENCH_TOP := trc_tb
+BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_LIST := tb/bench.f
+BENCH_CELLS := tb/models/ICGx1_ASAP7_75t_R.v
+BENCH_SOURCES := $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_LIST) $(shell cat $(BENCH_LIST))
+BENCH_BUILD ?= build/bench
+BENCH_PERIOD_NS := 0.68966
+
+# RUNS
+BENCH_RUNS := workload waypoints full flush ring core_reset atb_reset ring_reset resets directed
+BENCH_ARGS_workload := +test=workload +seed=1
+BENCH_ARGS_waypoints := +test=waypoints +seed=2
+BENCH_ARGS_full := +test=full +seed=3
+BENCH_ARGS_flush := +test=flush +seed=4
+BENCH_ARGS_ring := +test=ring +seed=5
+BENCH_ARGS_core_reset := +test=core_reset +seed=6
+BENCH_ARGS_atb_reset := +test=atb_reset +seed=7
+BENCH_ARGS_ring_reset := +test=ring_reset +seed=8
+BENCH_ARGS_resets := +test=resets +seed=9
+BENCH_ARGS_directed := +test=directed +seed=10
+
+# Each run leaves NAME.log and a one-line NAME.result (simulator, run, seconds, verdict). Verilator's own
+# closing lines begin with a dash and are not read.
+define bench_result
+	start=$$(date +%s.%N); \
+	$(1) > $(2).log 2>&1; \
+	end=$$(date +%s.%N); \
+	if [ "$$(grep -v '^- ' $(2).log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(2).log; then verdict=PASS; else verdict=FAIL; fi; \
+	awk -v s=$$start -v e=$$end -v sim=$(3) -v run=$* -v v=$$verdict 'BEGIN { printf "%-9s %-11s %7.2f s  %s\n", sim, run, e - s, v }' > $(2).result; \
+	cat $(2).result
+endef
+
+define bench_summary
+	@cat $(addprefix $(1)/,$(addsuffix .result,$(BENCH_RUNS)))
+	@awk '{ total += $$3 } END { printf "total %.2f s\n", total }' $(addprefix $(1)/,$(addsuffix .result,$(BENCH_RUNS)))
+	@! grep -q FAIL $(addprefix $(1)/,$(addsuffix .result,$(BENCH_RUNS)))
+endef
+
+.PHONY: bench bench-verilator bench-poppy bench-list
+
+bench: bench-verilator bench-poppy
+
+bench-list:
+	@$(foreach run,$(BENCH_RUNS),echo "$(run): $(BENCH_ARGS_$(run)) +period_ns=$(BENCH_PERIOD_NS)";)
+
+# VERILATOR
+BENCH_VERILATOR := $(BENCH_BUILD)/verilator/$(BENCH_TOP)
+
+$(BENCH_VERILATOR): $(BENCH_SOURCES)
+	mkdir -p $(BENCH_BUILD)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 0 \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/verilator -o $(BENCH_TOP) \
+	  $(BENCH_RTL) $(BENCH_CELLS) -f $(BENCH_LIST)
+
+bench-verilator: $(addprefix bench-verilator-,$(BENCH_RUNS))
+	$(call bench_summary,$(BENCH_BUILD)/verilator)
+
+bench-verilator-%: $(BENCH_VERILATOR)
+	@$(call bench_result,$(BENCH_VERILATOR) $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD_NS),$(BENCH_BUILD)/verilator/$*,verilator)
+
+# POPPY
+# Poppy compiles and runs in one call, and keeps its compiled work in the cache folder between runs.
+bench-poppy: $(addprefix bench-poppy-,$(BENCH_RUNS))
+	$(call bench_summary,$(BENCH_BUILD)/poppy)
+
+bench-poppy-%: $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_BUILD)/poppy/cache
+	@$(call bench_result,poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --cache $(BENCH_BUILD)/poppy/cache \
+	  $(BENCH_RTL) $(BENCH_CELLS) -f $(BENCH_LIST) $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD_NS),$(BENCH_BUILD)/poppy/$*,poppy)
