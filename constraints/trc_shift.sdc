@@ -1,0 +1,38 @@
+# CLOCKS
+# The tester drives all three clock pins at 100 MHz in phase, so they form one synchronous group.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name atb_clk -period 10000 [get_ports atb_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Shift mode selects the scan inputs of every flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] trc_common.sdc]
+source /opt/signoff/sdc.tcl
+
+# SCAN PORTS
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# FUNCTIONAL PORTS
+# The tester holds the functional inputs steady during shift, and with scan_en at 1 no flop
+# captures a D pin, so these ports have no budget here. They are bounded by one shift period.
+set functional_inputs [get_ports {retire_data* atb_ready atb_afvalid atb_syncreq ring_in_*}]
+set functional_outputs [get_ports {retire_stall atb_valid atb_data* atb_bytes* atb_id* atb_afready ring_out_*}]
+set_max_delay 10000 -ignore_clock_latency -from $functional_inputs
+# Held steady by the tester, so no hold relation exists.
+set_false_path -hold -from $functional_inputs
+
+# Not observed during shift, so bounded by one shift period as above.
+set_max_delay 10000 -ignore_clock_latency -to $functional_outputs
+# Not observed during shift, so no hold relation exists.
+set_false_path -hold -to $functional_outputs
