@@ -1,0 +1,54 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lef_dir $platform/lef
+set lib_dir $platform/lib/NLDM
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set_thread_count $threads
+
+# LIBRARIES
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $lef_dir/fakeram_256x64.lef
+
+define_corners ss tt ff
+foreach {corner tag} {ss SS tt TT ff FF} {
+  foreach vt {LVT RVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] 0]
+    }
+  }
+  # The SRAM has one typical view, so every corner reads it; the SDC derates it by 10%.
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+}
+
+# CELLS KEPT OUT OF REPAIR
+# The weakest drives are barred as in the kit (the HB delay cells among them, until hold
+# repair). Flops without a scan twin stay out as in synthesis.
+proc bar_cells {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx*}
+}
+
+# PARASITICS
+# Layer values from the kit. M8 and M9 carry only the grid, but the kit gives them no
+# resistance, which stops the power analysis, so the extraction rules' sheet values are set.
+proc set_parasitics {} {
+  source $::platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# DESIGN FROM AN EARLIER STAGE
+proc load_stage {stage} {
+  read_db $::build/$stage/trc_top.odb
+  read_sdc $::env(SDC_FUNC)
+  set_parasitics
+  bar_cells
+}
+
+proc save_stage {stage} {
+  file mkdir $::build/$stage
+  write_db $::build/$stage/trc_top.odb
+  write_def $::build/$stage/trc_top.def
+  write_verilog $::build/$stage/trc_top.v
+}

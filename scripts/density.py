@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import sys
+
+from defread import Design
+
+
+def overlap(a, b):
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return width * height if width > 0 and height > 0 else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('def_file')
+    parser.add_argument('--bin', type=float, default=8.64, help='bin side in um')
+    parser.add_argument('--limit', type=float, default=60.0, help='largest local density in percent')
+    args = parser.parse_args()
+
+    design = Design(args.def_file)
+    units = design.units
+    row_height = 270 * units / 1000
+    side = round(args.bin * units)
+    x0, y0, x1, y1 = design.die
+    columns = (x1 - x0 + side - 1) // side
+    lines = (y1 - y0 + side - 1) // side
+
+    # Room: the rows, so macros, their keep-outs and cut rows count as no room.
+    room = collections.Counter()
+    for row_x1, row_y, row_x2 in design.rows:
+        box = (row_x1, row_y, row_x2, row_y + row_height)
+        for column in range(max(0, (row_x1 - x0) // side), min(columns, (row_x2 - x0) // side + 1)):
+            line = (row_y - y0) // side
+            cell = (x0 + column * side, y0 + line * side, x0 + (column + 1) * side, y0 + (line + 1) * side)
+            room[(column, line)] += overlap(box, cell)
+
+    used = collections.Counter()
+    region_area = collections.Counter()
+    region_cells = collections.Counter()
+    cell_area = 0.0
+    macro_area = 0.0
+    for name, component in design.components.items():
+        if component['place'] is None:
+            continue
+        box = design.outline(name)
+        area = (box[2] - box[0]) * (box[3] - box[1])
+        if component['height'] > 1.0:
+            macro_area += area
+            continue
+        cell_area += area
+        region = component['region'] or 'top'
+        region_area[region] += area
+        region_cells[region] += 1
+        for column in range(max(0, (box[0] - x0) // side), min(columns, (box[2] - x0) // side + 1)):
+            for line in range(max(0, (box[1] - y0) // side), min(lines, (box[3] - y0) // side + 1)):
+                cell = (x0 + column * side, y0 + line * side, x0 + (column + 1) * side, y0 + (line + 1) * side)
+                used[(column, line)] += overlap(box, cell)
+
+    def bin_box(key):
+        column, line = key
+        return (x0 + column * side, y0 + line * side, x0 + (column + 1) * side, y0 + (line + 1) * side)
+
+    def region_of(key):
+        box = bin_box(key)
+        for name, boxes in design.regions.items():
+            if any(overlap(box, region_box) * 2 >= side * side for region_box in boxes):
+                return name
+        return 'top'
+
+    def region_room(region):
+        if region == 'top':
+            return total_room - sum(region_room(name) for name in design.regions)
+        area = 0
+        for row_x1, row_y, row_x2 in design.rows:
+            row = (row_x1, row_y, row_x2, row_y + row_height)
+            area += sum(overlap(row, box) for box in design.regions[region])
+        return area
+
+    # Bins with under half their area in rows (at macro edges) are too small to judge.
+    total_room = sum(room.values())
+    judged = {key: 100.0 * used[key] / room[key] for key in room if room[key] * 2 >= side * side}
+    worst_by_region = {}
+    for key, density in judged.items():
+        region = region_of(key)
+        if region not in worst_by_region or density > worst_by_region[region][0]:
+            worst_by_region[region] = (density, key)
+
+    core = (x1 - x0) * (y1 - y0)
+    print(f'core {design.um(x1 - x0):.2f} x {design.um(y1 - y0):.2f} um, '
+          f'utilization {100.0 * (cell_area + macro_area) / core:.1f}% with macros, '
+          f'{100.0 * cell_area / total_room:.1f}% of the rows')
+    print(f'{"region":<12} {"cells":>7} {"util %":>7} {"worst bin %":>12}  at (um)')
+    for region in sorted(worst_by_region):
+        density, key = worst_by_region[region]
+        room_area = region_room(region) or 1
+        box = bin_box(key)
+        print(f'{region:<12} {region_cells[region]:>7} {100.0 * region_area[region] / room_area:>7.1f} '
+              f'{density:>12.1f}  ({design.um(box[0]):.1f}, {design.um(box[1]):.1f})')
+    worst = max(judged.values())
+    worst_key = max(judged, key=judged.get)
+    box = bin_box(worst_key)
+    print(f'worst bin {worst:.1f}% at ({design.um(box[0]):.1f}, {design.um(box[1]):.1f}) um, '
+          f'{args.bin} um bins, limit {args.limit}%')
+    over = sum(1 for density in judged.values() if density > args.limit)
+    if over:
+        print(f'FAIL {over} of {len(judged)} bins over {args.limit}%')
+        return 1
+    print(f'PASS all {len(judged)} bins within {args.limit}%')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
