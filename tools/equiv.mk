@@ -2,7 +2,7 @@
 # eqcheck refuses a path through a symbolic link, and build/ is one, so every check runs in
 # the resolved folder. It also refuses inputs in its working folder, so they go one below.
 EQUIV_DIR = $(or $(realpath $(BUILD)),$(error no build folder $(BUILD)))/equiv
-EQUIV_LIBS = $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
   $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 EQUIV_BUDGET_S ?= 1800
 empty :=
