@@ -198,6 +198,7 @@ stitch_scan_chains 16 [expr {$width / 32}]
 # REPAIR AND LEGALISATION
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 50 -max_passes 10000
 detailed_placement
 check_placement -verbose
 

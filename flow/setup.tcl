@@ -9,11 +9,13 @@ set_thread_count $threads
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $lef_dir/fakeram_256x64.lef
 
 define_corners ss tt ff
 foreach {corner tag} {ss SS tt TT ff FF} {
-  foreach vt {LVT RVT} {
+  # SLVT is offered to timing repair only; the specification allows up to 32% of the cells.
+  foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       read_liberty -corner $corner [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] 0]
     }
