@@ -69,3 +69,18 @@ bench-poppy-%: $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_BUILD)/poppy/cache
 	@$(call bench_result,poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --cache $(BENCH_BUILD)/poppy/cache \
 	  $(BENCH_RTL) $(BENCH_CELLS) -f $(BENCH_LIST) $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD_NS),$(BENCH_BUILD)/poppy/$*,poppy)
+
+# MODEL SELF-TEST
+MODEL_BUILD ?= build/model
+MODEL_TEST := $(MODEL_BUILD)/trc_model_tb
+
+$(MODEL_TEST): model/trc_model_pkg.sv tests/model/trc_model_tb.sv
+	mkdir -p $(MODEL_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 0 --top-module trc_model_tb \
+	  -Mdir $(MODEL_BUILD) -o trc_model_tb model/trc_model_pkg.sv tests/model/trc_model_tb.sv > $(MODEL_BUILD)/build.log 2>&1 \
+	  || (tail -20 $(MODEL_BUILD)/build.log; exit 1)
+
+.PHONY: model-test
+model-test: $(MODEL_TEST)
+	$(MODEL_TEST) +verilator+quiet > $(MODEL_BUILD)/run.log 2>&1; tail -n 3 $(MODEL_BUILD)/run.log
+	@test "$$(tail -n 1 $(MODEL_BUILD)/run.log)" = "MODEL PASS"
