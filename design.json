@@ -25,28 +25,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.68966, "target_ns": 0.68966},
-    {"port": "atb_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.68966,
+      "target_ns": 0.68966
+    },
+    {
+      "port": "atb_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "atb_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "atb_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "trc_tb",
-    "files": ["model/trc_model_pkg.sv", "tb/trc_tb.sv"],
+    "files": [
+      "model/trc_model_pkg.sv",
+      "tb/trc_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=waypoints +seed=2",
+      "+test=full +seed=3",
+      "+test=flush +seed=4",
+      "+test=ring +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=atb_reset +seed=7",
+      "+test=ring_reset +seed=8",
+      "+test=resets +seed=9",
+      "+test=directed +seed=10"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/trc_model_pkg.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/trc_func.sdc"]},
-  "goal": {"figure": "bench_records_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/trc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_records_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
