@@ -13,7 +13,7 @@ export THREADS BUILD FLOW_HOME SDC_FUNC
 export PYTHONDONTWRITEBYTECODE := 1
 export NETLIST := $(BUILD)/synth/trc_top.v
 
-.PHONY: all synth floorplan place picture checks clean-flow FORCE
+.PHONY: all synth floorplan place picture checks ci clean-flow FORCE
 all: place
 
 # STAGE STAMPS
@@ -72,6 +72,10 @@ picture: $(BUILD)/place/trc_top.png
 checks: $(BUILD)/place/trc_top.odb
 	python3 scripts/density.py $(BUILD)/place/trc_top.def --limit 60
 	python3 scripts/floorplan_check.py $(BUILD)/place/trc_top.def
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Runs every check of a landing and ends with a line of passed and failed counts.
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# A check whose tool is missing fails rather than being skipped.
+for command in signoff make python3 verilator openroad; do
+  command -v "$command" > /dev/null || { echo "missing command: $command"; exit 1; }
+done
+
+mkdir -p build
+step model make model-test
+step function signoff run signoff/trc.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
+step flow make place THREADS="$threads"
+step equivalence make equiv-place THREADS="$threads"
+step early signoff run signoff/trc.toml --early build/place/trc_top.def -j "$threads" --out build/signoff/ci-early
+step floorplan make checks
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
