@@ -4,6 +4,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 passed=0
 failed=0
 failures=()

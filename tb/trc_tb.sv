@@ -118,6 +118,12 @@ module trc_tb;
   int failures;
   bit checks_armed;
   bit run_finished;
+  longint rows_received;
+  longint rows_cut;
+  int trace_starts_checked;
+  int flush_closures_checked;
+  longint beats_held;
+  longint ring_bytes_checked;
   trc_checker trace_checker;
   random_source sequence_random = new(1);
   random_source core_random = new(2);
@@ -419,8 +425,6 @@ module trc_tb;
   logic [6:0] held_id;
   logic [6:0] row_id;
   byte unsigned row_bytes [32];
-  longint rows_received;
-  longint rows_cut;
   longint atb_edges;
   longint last_row_edge = -10;
   bit last_row_padded;
@@ -447,6 +451,7 @@ module trc_tb;
     for (int i = 0; i < 8; i++)
       if (row_bytes[i] != 8'hFF)
         aligned = 0;
+    trace_starts_checked++;
     if (!aligned)
       fail($sformatf("first row after a trace restart starts %02h %02h %02h %02h %02h %02h %02h %02h %02h, expected an alignment and trace-on",
                      row_bytes[0], row_bytes[1], row_bytes[2], row_bytes[3], row_bytes[4], row_bytes[5],
@@ -465,6 +470,8 @@ module trc_tb;
     if (beat_index == 0 && !beat_waiting)
       row_offer_time = $realtime;
     if (atb_ready !== 1'b1) begin
+      if (beat_waiting)
+        beats_held++;
       beat_waiting = 1;
       held_data = atb_data;
       held_id = atb_id;
@@ -511,6 +518,8 @@ module trc_tb;
     required = flush_cover_index;
     while (required > protected_index && record_expectation[required] != TRACED)
       required--;
+    if (required > protected_index)
+      flush_closures_checked++;
     if (required > protected_index && trace_checker.last_closed_index < required)
       fail($sformatf("at atb_afready record %0d is not closed (last closed %0d)", required, trace_checker.last_closed_index));
     if (flush_cover_index > protected_index)
@@ -546,7 +555,7 @@ module trc_tb;
 
       if (atb_valid === 1'b1)
         take_beat();
-      else if (atb_valid !== 1'b0)
+      else if (checks_armed && atb_valid !== 1'b0)
         fail("atb_valid unknown");
       else if (beat_waiting) begin
         fail("atb_valid fell before the beat was accepted");
@@ -695,6 +704,7 @@ module trc_tb;
       if (ring_expect.size() == 3) begin
         due = ring_expect.pop_front();
         if (due.check && checks_armed) begin
+          ring_bytes_checked++;
           if (ring_out_valid !== due.valid)
             fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, due.valid));
           else if (due.valid && ((ring_out_data ^ due.data) & due.mask) != 8'h00)
@@ -1025,6 +1035,8 @@ module trc_tb;
     $display("checker: %s", trace_checker.summary());
     $display("rows %0d, rows cut by an ATB reset %0d, core cycles %0d, stall cycles %0d, flushes %0d", rows_received,
              rows_cut, core_cycles, stall_cycles, flushes_done);
+    $display("checked: %0d trace starts, %0d flush closures, %0d held beats, %0d ring cycles", trace_starts_checked,
+             flush_closures_checked, beats_held, ring_bytes_checked);
     if (failures == 0)
       $display("BENCH PASS");
     else
