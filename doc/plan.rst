@@ -106,13 +106,15 @@ order to the slots, across the entry boundary, so short records do not leave slo
 target against the nearest earlier waypoint of the same group or against the last-address register, which is
 updated once per group. The compression therefore has no loop through the packer.
 
-The slots code the group held in the slot request registers, and a two-entry group FIFO separates them from the
-packer. The packer holds the head group in a register while it is split, computes prefix sums of the packet lengths,
-compacts the group into one contiguous string of at most 32 bytes in the string register (a larger group is split at
-a packet boundary), and rotates it into the 64-byte staging window by the fill level. The fill-level add and the
-rotate are the packer's only loop. Each full row passes from the packer's row register to the trace buffer's row
-register, and from there over the 256-bit row bus to repeater registers above each column group, which write the
-SRAMs.
+The slots code the group held in the slot request registers into the packer's group register, where the byte
+sums of the group are formed, and a two-entry group FIFO follows. The packer plans each cycle's string from the head
+group and, when the head group is split at a packet boundary, fills the rest of the cycle with the first packets of
+the next group, so a split does not leave most of a cycle unused. It compacts the chosen packets (at most 2 x SLOTS,
+at most 32 bytes) into the string register, and rotates the string into the staging window by the fill level. The
+fill-level add and the rotate are the packer's only loop. On mixed random traffic the packer sustains about 29
+bytes a cycle, the rest being lost to cuts at packet boundaries. Each full row passes from the packer's row register to
+the trace buffer's row register, and from there over the 256-bit row bus to repeater registers above each column
+group, which write the SRAMs. From the queue write to the packer's row register takes eight cycles.
 
 Trace buffer and row FIFO
 -------------------------
