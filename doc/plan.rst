@@ -2,7 +2,6 @@
 Celadonite-TRC design plan
 ==========================
 
-.. |cell_area| replace:: *to be filled from the first synthesis*
 .. |tbd| replace:: *to be filled*
 
 .. contents::
@@ -328,7 +327,8 @@ counted in both the cell area and the outline.
 
 - A\ :sub:`cells` is the area of the synthesized cells after scan replacement, plus one site (0.054 x 0.27 um =
   0.0146 um2) on each side of every cell with five or more signal pins, plus the SRAM hold cells. From the first
-  synthesis it is |cell_area|.
+  synthesis and the floorplan of run P3 it is 9,942 um2 of cells, 1,372 um2 more for scan flops, 1,233 um2 of
+  padding and 432 um2 reserved for hold cells, 12,979 um2 in all.
 - A\ :sub:`sram` = 20 x 16.72 x 42 = 14,045 um2.
 - A\ :sub:`core` = (A\ :sub:`cells` + A\ :sub:`sram`) / 0.55.
 - W = sqrt(4.5 x A\ :sub:`core`) and H = A\ :sub:`core` / W, with H rounded up to whole rows of 0.27 um and W to
@@ -337,7 +337,10 @@ counted in both the cell area and the outline.
 The plan's estimate of A\ :sub:`cells` is about 11,000 um2. A padded scan flop (``SDFHx1``, 1.35 x 0.27 um plus
 two sites) is 0.394 um2, so 12,000 of them alone take about 4,700 um2. That gives A\ :sub:`core` = 25,045 / 0.55 =
 45,536 um2, W = 452.7 um and H = 100.6 um, about 455 x 101 um. The floorplan script computes the outline from the
-netlist and does not hold it as a constant.
+netlist and does not hold it as a constant. With the measured 12,979 um2, A\ :sub:`core` = 49,135 um2, W = 470.2 um
+and H = 104.5 um. The script then rounds both sides up to the 8.64 um pitch of the reserved-track pattern, so that the
+pattern runs on across abutted copies, which gives 492.48 x 103.68 um (4.75:1) and a starting utilization of 52.9%
+(run P3).
 
 Placement
 ---------
@@ -476,7 +479,7 @@ Cell types
 
 LVT cells are used freely, and SLVT cells are limited to 32% of the cells. At the planned 80,000 placed cells that
 is 25,600 SLVT cells. The hold cells (up to 7,400) count in the total, so the share falls as they are added. The
-SLVT share after placement and repair is |tbd|.
+SLVT share after placement and repair is 8.1% (run P3).
 
 
 Budgets at the first synthesis
@@ -491,34 +494,34 @@ Budgets at the first synthesis
      - Measured (run)
    * - Cells after synthesis, SLOTS = 6
      - about 70,000 (record queue 16,000, slots 15,000, packer 25,000)
-     - |tbd| (first synthesis)
+     - 58,656 (run S1)
    * - Placed cells after scan, tree and repair
      - about 80,000, hold cells included
-     - |tbd| (first placement)
+     - 70,889 and 6,173 taps before the clock trees and hold cells (run P3)
    * - Flops
      - about 15,000, 16 chains of about 940
-     - |tbd| (first synthesis)
+     - 18,843, 16 chains of 1,176 to 1,177 (runs S1, P3)
    * - Cell area with padding
      - about 11,000 um2
-     - |cell_area|
+     - 12,979 um2 (run P3)
    * - Outline
      - about 455 x 101 um
-     - |tbd| (outline derivation after the first synthesis)
+     - 492.48 x 103.68 um (run P3)
    * - Worst local density
      - at most 60%
-     - |tbd| (first placement, density script)
+     - 55.2% (run P3)
    * - Core-clock logic and wire per stage
      - about 440 ps
-     - |tbd| (placed timing at SS)
+     - met with +16.4 ps, ideal clocks (run P3)
    * - SRAM clock lead and core_clk skew
      - at most 25 ps and 60 ps
-     - |tbd| (clock tree report, skew script)
+     - not built in a landed run
    * - Static IR drop, block share
      - at most 1%
-     - |tbd| (sign-off ir check)
+     - not measured yet
    * - SLVT share
      - at most 32%
-     - |tbd| (first placement)
+     - 8.1% (run P3)
    * - Records per core cycle, sustained workload
      - 1.0
-     - |tbd| (workload run)
+     - 1.0 (run B1)
