@@ -1,4 +1,5 @@
 THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
@@ -82,3 +83,4 @@ clean-flow:
 
 include tools/sim.mk
 include tools/equiv.mk
+include tools/checks.mk
