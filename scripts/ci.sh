@@ -32,11 +32,15 @@ done
 
 mkdir -p build
 step model make model-test
+step reset-x make xprop
 step function signoff run signoff/trc.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
 step flow make place THREADS="$threads"
 step equivalence make equiv-place THREADS="$threads"
 step early signoff run signoff/trc.toml --early build/place/trc_top.def -j "$threads" --out build/signoff/ci-early
 step floorplan make checks
+step scan make scan-sim
+step threshold-mix make vt
+step ir-sources make ir-sources-check
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
