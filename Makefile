@@ -14,7 +14,7 @@ export THREADS BUILD FLOW_HOME SDC_FUNC
 export PYTHONDONTWRITEBYTECODE := 1
 export NETLIST := $(BUILD)/synth/trc_top.v
 
-.PHONY: all synth floorplan place picture checks ci clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco final gds rules picture checks ci clean-flow FORCE
 all: place
 
 # STAGE STAMPS
@@ -63,6 +63,82 @@ $(BUILD)/place/trc_top.odb: $(BUILD)/place/inputs.sha
 
 place: $(BUILD)/place/trc_top.odb
 
+# CLOCK TREES
+# Skew and the SRAM lead are measured in one session a corner, and a miss fails the stage.
+CORNERS_ALL := ss tt ff
+CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl flow/rules.tcl $(PNR_HOOKS)
+
+define skew_check
+	@for corner in $(CORNERS_ALL); do \
+	  CORNERS=$$corner SKEW_STAGE=$(1) $(PNR) scripts/skew.tcl > $(BUILD)/$(1)/skew_$$corner.log 2>&1; \
+	  status=$$?; grep '^SKEW' $(BUILD)/$(1)/skew_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	@cat $(BUILD)/$(1)/reports/skew_*.rpt > $@
+endef
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/trc_top.odb FORCE
+	$(call stamp,$(PNR),$(BUILD)/place/trc_top.odb $(SDC_ALL) $(CTS_SCRIPTS))
+
+$(BUILD)/cts/trc_top.odb: $(BUILD)/cts/inputs.sha
+	/usr/bin/time -v $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -30 $(@D)/cts.log; exit 1)
+	@grep -E '^CTS' $(@D)/cts.log
+
+$(BUILD)/cts/skew.rpt: $(BUILD)/cts/trc_top.odb scripts/skew.tcl
+	$(call skew_check,cts)
+
+cts: $(BUILD)/cts/skew.rpt
+
+# ROUTING
+ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl flow/rules.tcl $(PNR_HOOKS)
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/skew.rpt FORCE
+	$(call stamp,$(PNR),$(BUILD)/cts/trc_top.odb $(SDC_ALL) $(ROUTE_SCRIPTS))
+
+$(BUILD)/route/trc_top.odb: $(BUILD)/route/inputs.sha
+	/usr/bin/time -v $(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; exit 1)
+	@grep -E '^ROUTE|GRT-9010|GRT-9011' $(@D)/route.log
+
+route: $(BUILD)/route/trc_top.odb
+
+# ECO
+# Runs on every build, also with nothing to repair, so that a later fix lands in the same place.
+ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl flow/rules.tcl $(PNR_HOOKS)
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/trc_top.odb FORCE
+	$(call stamp,$(PNR),$(BUILD)/route/trc_top.odb $(SDC_ALL) $(ECO_SCRIPTS))
+
+$(BUILD)/eco/trc_top.odb: $(BUILD)/eco/inputs.sha
+	/usr/bin/time -v $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -30 $(@D)/eco.log; exit 1)
+	@grep -E '^ECO' $(@D)/eco.log
+
+eco: $(BUILD)/eco/trc_top.odb
+
+# FINAL DATABASE AND GDS
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/trc_top.odb FORCE
+	$(call stamp,$(PNR),$(BUILD)/eco/trc_top.odb $(SDC_ALL) flow/setup.tcl flow/final.tcl)
+
+$(BUILD)/final/trc_top.odb: $(BUILD)/final/inputs.sha
+	/usr/bin/time -v $(PNR) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -30 $(@D)/final.log; exit 1)
+	@grep -E '^FINAL' $(@D)/final.log
+
+$(BUILD)/final/skew.rpt: $(BUILD)/final/trc_top.odb scripts/skew.tcl
+	$(call skew_check,final)
+
+$(BUILD)/final/rules.rpt: $(BUILD)/final/trc_top.odb scripts/rules_report.py
+	python3 scripts/rules_report.py $(BUILD)/final/trc_top.def > $@.new || (cat $@.new; rm $@.new; exit 1)
+	@mv $@.new $@
+	@cat $@
+
+$(BUILD)/final/trc_top.gds: $(BUILD)/final/trc_top.odb scripts/stream_gds.py
+	klayout -zz -rd def_file=$(BUILD)/final/trc_top.def -rd gds_file=$@ -r scripts/stream_gds.py \
+	  > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
+	@grep '^GDS' $(@D)/gds.log
+
+final: $(BUILD)/final/skew.rpt $(BUILD)/final/rules.rpt
+rules: $(BUILD)/final/rules.rpt
+gds: $(BUILD)/final/trc_top.gds
+
 # PICTURE AND CHECKS
 $(BUILD)/place/trc_top.png: $(BUILD)/place/trc_top.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/trc_top.def PICTURE_PNG=$@ \
@@ -79,7 +155,8 @@ ci:
 	scripts/ci.sh
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco \
+	  $(BUILD)/final
 
 include tools/sim.mk
 include tools/equiv.mk

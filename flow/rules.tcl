@@ -66,6 +66,24 @@ proc reserve_cluster_tracks {} {
 # CLOCK TRUNKS
 # Sourced by the clock tree stage once the tree is built: clock nets that reach no register
 # or macro clock pin, the trunks above the last buffer level, route on M5 to M7 only.
+# The layer range alone still let the router take short cuts on M2 to M4 near crowded
+# gcells, so the trunk nets are also handed to the router's own per-net hold, where the
+# installed router has one.
 proc hold_clock_trunks {} {
   set_routing_layers -signal M2-M7 -clock M5-M7
+  set trunks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]])} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend trunks $net }
+  }
+  run_hook net_layers $trunks M5-M7
+  puts "RULES [llength $trunks] clock trunk nets held to M5-M7"
 }

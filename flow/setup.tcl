@@ -5,6 +5,14 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set_thread_count $threads
 
+# ROUTER HOOKS
+# Steps that only the installed router offers are kept in the tools folder and named by
+# PNR_HOOKS. Without that file every hook is skipped and the flow runs on stock commands.
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} { source $::env(PNR_HOOKS) }
+proc run_hook {name args} {
+  if {[info commands hook_$name] ne ""} { hook_$name {*}$args }
+}
+
 # LIBRARIES
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
@@ -12,8 +20,12 @@ read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $lef_dir/fakeram_256x64.lef
 
-define_corners ss tt ff
-foreach {corner tag} {ss SS tt TT ff FF} {
+# A session may load fewer corners (CORNERS=ss), as the clock and view scripts do, since with
+# several loaded the timer mixes them in latencies and models.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss tt ff}}]
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [string toupper $corner]
   # SLVT is offered to timing repair only; the specification allows up to 32% of the cells.
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -53,4 +65,24 @@ proc save_stage {stage} {
   write_db $::build/$stage/trc_top.odb
   write_def $::build/$stage/trc_top.def
   write_verilog $::build/$stage/trc_top.v
+}
+
+# STAGE SLACK
+# Worst and total negative slack of setup and hold at the slow and fast corners, for the run
+# table. The same lines go to the log and to reports/slack.rpt.
+proc report_stage_slack {stage} {
+  set lines {}
+  foreach {check delay} {setup max hold min} {
+    foreach corner {ss ff} {
+      lappend lines [format "%s %-5s %s WNS %8.1f ps  TNS %10.1f ps" [string toupper $stage] $check $corner \
+        [worst_slack -$delay -corner $corner] [total_negative_slack -$delay -corner $corner]]
+    }
+  }
+  file mkdir $::build/$stage/reports
+  set handle [open $::build/$stage/reports/slack.rpt w]
+  foreach line $lines {
+    puts $line
+    puts $handle $line
+  }
+  close $handle
 }

@@ -1,0 +1,246 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] rules.tcl]
+
+load_stage place
+pad_complex_cells
+hold_clock_trunks
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_dir $build/cts/reports
+file mkdir $report_dir
+
+# SRAM CLOCK PINS
+# The tree builder puts every macro on a tree of its own, which clocks them far ahead of the
+# registers. The SRAM clock pins are taken off core_clk here and hung on the register tree
+# once it is built.
+set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach inst $srams { [$inst findITerm clk] disconnect }
+
+# TREES
+# Clock wires are estimated on M5, where the trunks run; the platform's figure is for M2.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 40 -max_slew 30
+report_cts -out_file $report_dir/cts.rpt
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SLOW LEAVES
+# Some leaf clusters stretch across the tall regions of the SRAM gap, where their clock-pin
+# slew passes the 60 ps that sign-off allows at TT. Each such leaf driver is copied, and the
+# copy takes the half of the sinks that lies furthest along the cluster's longer side.
+proc split_slow_leaves {slew_limit} {
+  set block [ord::get_db_block]
+  set pins [lmap pin [get_pins -of_objects [all_registers -cells]] {
+    expr {[get_property $pin is_clock] && [llength [get_property $pin clocks]] ? $pin : [continue]}
+  }]
+  set slow {}
+  foreach pin $pins {
+    set net [get_full_name [get_property $pin net]]
+    if {[string match sram_clock_* $net]} continue
+    if {[get_property $pin slew_max] > $slew_limit} {
+      dict set slow $net 1
+    }
+  }
+  foreach name [dict keys $slow] {
+    set net [$block findNet $name]
+    set sinks {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set moved [lrange [lsort -integer -index $axis $sinks] [expr {[llength $sinks] / 2}] end]
+    set original [$driver getInst]
+    set copy [odb::dbInst_create $block [$original getMaster] [$original getName]_split[incr ::splits]]
+    foreach iterm [$original getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set half [odb::dbNet_create $block ${name}_split$::splits]
+    $half setSigType CLOCK
+    [$copy findITerm [[$driver getMTerm] getName]] connect $half
+    set x 0
+    set y 0
+    foreach sink $moved {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $half
+      set x [expr {$x + [lindex $sink 1]}]
+      set y [expr {$y + [lindex $sink 2]}]
+    }
+    $copy setLocation [expr {round($x / [llength $moved])}] [expr {round($y / [llength $moved])}]
+    $copy setPlacementStatus PLACED
+  }
+  puts "CTS split [dict size $slow] leaf nets with clock-pin slew over $slew_limit ps"
+}
+# Tree buffers whose own output slew passes 45 ps take the next larger size.
+proc upsize_slow_tree_buffers {limit} {
+  set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set size [lsearch $sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $sizes] - 1} continue
+    if {[get_property [get_pins [$inst getName]/Y] slew_max] <= $limit} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size+1]]
+    incr count
+  }
+  puts "CTS upsized $count tree buffers with output slew over $limit ps"
+}
+
+proc even_out_tree {} {
+  for {set round 0} {$round < 3} {incr round} {
+    upsize_slow_tree_buffers 45
+    split_slow_leaves 50
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+set splits 0
+even_out_tree
+
+# SRAM CLOCK BUFFERS
+# Each SRAM gets a buffer of its own beside its clock pin, since the pin weighs as much as a
+# whole leaf cluster. The buffer is fed from the core_clk tree net whose arrival plus the
+# buffer's delay lands closest to the register leaves less the planned lead. The lead buys
+# hold at the SRAM inputs and may not exceed 25 ps at SS. The first feed rests on a guessed
+# buffer delay of 30 ps, and each later choice on the delay measured.
+set sram_lead 8.0
+set sram_reach 60.0
+
+set tree_drivers [lmap inst [$block getInsts] {
+  expr {[regexp {^clkbuf_.*_core_clk$} [$inst getName]] ? $inst : [continue]}
+}]
+set leaf_arrivals [lmap pin [get_pins -of_objects [all_registers -clock core_clk -cells]] {
+  expr {[get_property $pin is_clock] ? [get_property $pin arrival_max_rise] : [continue]}
+}]
+set leaf_mean [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
+puts [format "CTS core_clk register leaves %d, mean arrival %.1f ps at ss" [llength $leaf_arrivals] $leaf_mean]
+
+proc arrival {name} { get_property [get_pins $name] arrival_max_rise }
+
+# Tree nets within reach of an SRAM clock pin, best first for a buffer of the given delay.
+proc feeds {inst delay} {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set target [expr {$::leaf_mean - $::sram_lead - $delay}]
+  set ranked {}
+  foreach driver $::tree_drivers {
+    lassign [$driver getLocation] x y
+    if {hypot($x - $pin_x, $y - $pin_y) > $::sram_reach * $::dbu} continue
+    lappend ranked [list [expr {abs([arrival [$driver getName]/Y] - $target)}] [[$driver findITerm Y] getNet]]
+  }
+  lmap entry [lsort -real -index 0 $ranked] { lindex $entry 1 }
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_buffers {}
+set index 0
+foreach inst $srams {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  [$buffer findITerm A] connect [lindex [feeds $inst 30.0] 0]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers $inst $buffer
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The four best feeds by estimate are tried in turn, and the one whose measured lead comes
+# nearest the plan is kept.
+proc tune_sram_feeds {} {
+  foreach {inst buffer} $::sram_buffers {
+    unset_dont_touch [$buffer getName]
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set driver [lindex [lmap iterm [$feed getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    set delay [expr {[arrival [$inst getName]/clk] - [arrival [$driver getName]/Y]}]
+    set best $feed
+    set best_error 1e9
+    foreach candidate [concat [list $feed] [lrange [feeds $inst $delay] 0 3]] {
+      $input disconnect
+      $input connect $candidate
+      estimate_parasitics -placement
+      set error [expr {abs($::leaf_mean - $::sram_lead - [arrival [$inst getName]/clk])}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $candidate
+      }
+    }
+    $input disconnect
+    $input connect $best
+    set_dont_touch [$buffer getName]
+  }
+  estimate_parasitics -placement
+}
+tune_sram_feeds
+
+foreach inst $srams {
+  puts [format "CTS SRAM %s lead %.1f ps" [$inst getName] [expr {$leaf_mean - [arrival [$inst getName]/clk]}]]
+}
+
+# TIMING WITH THE TREES
+# Port delays count from the mean register arrival, so the constraints are read again now that
+# the trees exist, and timing is repaired on the propagated clocks.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+tune_sram_feeds
+
+# The HB delay cells are offered for hold alone. A margin of 5 ps covers the difference
+# between the placement estimate and the extracted block seen at the cluster.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+detailed_placement
+estimate_parasitics -placement
+
+# Hold cells and legalizing move tree buffers, so the tree is evened out once more and hold
+# repaired again where that moved an arrival.
+even_out_tree
+tune_sram_feeds
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+bar_cells
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set sram_top 0
+foreach inst $srams { set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}] }
+set channel_cells 0
+foreach inst [$block getInsts] {
+  if {![string match HB* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$y < $sram_top} { incr channel_cells }
+}
+puts "CTS hold repair added $hold_cells cells, $channel_cells delay cells in the SRAM row"
+report_stage_slack cts
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+
+save_stage cts
