@@ -36,6 +36,7 @@ step reset-x make xprop
 step function signoff run signoff/trc.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
 step flow make place THREADS="$threads"
 step equivalence make equiv-place THREADS="$threads"
+step route make final THREADS="$threads"
 step early signoff run signoff/trc.toml --early build/place/trc_top.def -j "$threads" --out build/signoff/ci-early
 step floorplan make checks
 step scan make scan-sim
