@@ -69,3 +69,23 @@ the placed standard-cell area, without the SRAMs. Stages not reached are left em
      -
      - 26,613 (77,062 cells)
      - `placement.rst <placement.rst>`_
+   * - R1
+     - 69a19c7, clean build to the final database
+     - final
+     - +76.6 (router's extraction)
+     - 0
+     - -23.4 (router's extraction)
+     - 3,069 tracks over adjusted capacity
+     - 0
+     - 78,369 cells
+     - `routing.rst <routing.rst>`_
+   * - SO1
+     - sign-off slack check on R1
+     - sign-off (slack only)
+     - -4.4
+     - 2 endpoints
+     - met (func), -74.6 (shift, SS)
+     -
+     -
+     -
+     - `routing.rst <routing.rst>`_
