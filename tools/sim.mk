@@ -84,3 +84,21 @@ $(MODEL_TEST): model/trc_model_pkg.sv tests/model/trc_model_tb.sv
 model-test: $(MODEL_TEST)
 	$(MODEL_TEST) +verilator+quiet > $(MODEL_BUILD)/run.log 2>&1; tail -n 3 $(MODEL_BUILD)/run.log
 	@test "$$(tail -n 1 $(MODEL_BUILD)/run.log)" = "MODEL PASS"
+
+# RUN COUNTER UNIT TEST
+# UNIT_RLC names the coder under test, so a changed copy can be tried against the same test. Verilator's own
+# closing lines begin with a dash and are not read.
+UNIT_BUILD ?= build/unit
+UNIT_RLC ?= rtl/trc_rlc.sv
+UNIT_TEST := $(UNIT_BUILD)/trc_rlc_wrap_tb
+
+$(UNIT_TEST): rtl/trc_pkg.sv $(UNIT_RLC) tests/unit/trc_rlc_wrap_tb.sv
+	mkdir -p $(UNIT_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 0 --top-module trc_rlc_wrap_tb \
+	  -Mdir $(UNIT_BUILD) -o trc_rlc_wrap_tb rtl/trc_pkg.sv $(UNIT_RLC) tests/unit/trc_rlc_wrap_tb.sv > $(UNIT_BUILD)/build.log 2>&1 \
+	  || (tail -20 $(UNIT_BUILD)/build.log; exit 1)
+
+.PHONY: unit-test
+unit-test: $(UNIT_TEST)
+	$(UNIT_TEST) > $(UNIT_BUILD)/run.log 2>&1; grep -v '^- ' $(UNIT_BUILD)/run.log | tail -n 2
+	@test "$$(grep -v '^- ' $(UNIT_BUILD)/run.log | tail -n 1)" = "UNIT PASS"
