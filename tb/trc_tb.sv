@@ -18,6 +18,12 @@ module trc_tb;
   localparam real CONFIG_MARGIN_NS = 300.0;    // ring response to both configuration copies
   localparam int RING_SKIP = 6;                // ring cycles after ring_rst_n release left unchecked
 
+  // THROUGHPUT
+  // Records of seven requests allow 6/7 records a cycle at the issue rate, and the stall loop brings the design
+  // to 0.73. A queue that runs dry before the core resumes reaches only about 0.65.
+  localparam real SHORT_RATE_MIN = 0.70;
+  localparam real DRAIN_RATE_MIN = 0.95;       // ATB beats a cycle while the buffer holds rows
+
   // REGISTERS
   localparam bit [6:0] REG_ID = 7'h00;
   localparam bit [6:0] REG_CTRL = 7'h01;
@@ -123,6 +129,7 @@ module trc_tb;
   int trace_starts_checked;
   int flush_closures_checked;
   longint beats_held;
+  longint beats_taken;
   longint ring_bytes_checked;
   trc_checker trace_checker;
   random_source sequence_random = new(1);
@@ -173,6 +180,8 @@ module trc_tb;
     CORE_MIXED,
     CORE_WAYPOINTS,
     CORE_SPARSE,
+    CORE_SHORT,
+    CORE_WIDE,
     CORE_QUEUE
   } core_mode_t;
 
@@ -182,6 +191,7 @@ module trc_tb;
   longint record_count;
   longint core_cycles;
   longint stall_cycles;
+  longint records_committing;
   longint stall_streak;
   int stall_run;
   int stall_latency;
@@ -227,6 +237,15 @@ module trc_tb;
       target[8*i +: 8] = 8'(core_random.next());
     if (target[8*(changed-1) +: 8] == program_base[8*(changed-1) +: 8])
       target[8*(changed-1) +: 8] = target[8*(changed-1) +: 8] ^ 8'h5A;
+    program_base = target;
+    return target;
+  endfunction
+
+  // Every byte of the target differs from the last one, so the packet carries the whole address.
+  function automatic bit [47:0] far_target();
+    bit [47:0] target;
+    for (int i = 0; i < 6; i++)
+      target[8*i +: 8] = program_base[8*i +: 8] ^ 8'(core_random.range(1, 255));
     program_base = target;
     return target;
   endfunction
@@ -310,6 +329,29 @@ module trc_tb;
     return bus;
   endfunction
 
+  // Seven waypoints that change only the low address byte make seven requests and 14 bytes a record.
+  function automatic logic [511:0] short_record();
+    logic [511:0] bus;
+    bus[63:0] = make_lane(3'd0, 0);
+    for (int lane = 1; lane < 8; lane++) begin
+      program_base[7:0] = program_base[7:0] ^ 8'(core_random.range(1, 255));
+      bus[64*lane +: 64] = {1'b1, core_random.chance(50) ? 3'd3 : 3'd4, 12'd0, program_base};
+    end
+    return bus;
+  endfunction
+
+  // Waypoints of three to eight bytes, most with a whole new address, give more than a row a record.
+  function automatic logic [511:0] wide_record();
+    logic [511:0] bus;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (core_random.chance(80))
+        bus[64*lane +: 64] = {1'b1, 3'(core_random.range(3, 7)), 12'd0, far_target()};
+      else
+        bus[64*lane +: 64] = make_lane(3'(core_random.range(3, 7)), lane == 0);
+    end
+    return bus;
+  endfunction
+
   function automatic logic [511:0] mixed_record();
     logic [511:0] bus;
     if (mixed_left == 0) begin
@@ -341,6 +383,8 @@ module trc_tb;
       CORE_MIXED: return mixed_record();
       CORE_WAYPOINTS: return waypoint_record();
       CORE_SPARSE: return core_random.chance(3) ? random_record(30, 30, 20) : '0;
+      CORE_SHORT: return short_record();
+      CORE_WIDE: return wide_record();
       CORE_QUEUE: return core_queue.size() > 0 ? core_queue.pop_front() : '0;
       default: return '0;
     endcase
@@ -394,6 +438,8 @@ module trc_tb;
     allow_valid = !stalled || stall_run <= stall_latency;
     bus = next_record(allow_valid);
     record = record_from_bus(bus);
+    if (commit_count(record) > 0)
+      records_committing++;
     retire_data <= dress_bus(record);
     trace_checker.add_record(record);
     record_expectation.push_back(trace_forbidden ? UNTRACED : trace_expected ? TRACED : FREE);
@@ -430,6 +476,8 @@ module trc_tb;
   bit last_row_padded;
   real row_offer_time;
   bit check_row_start;
+  bit row_start_traced;                // tracing was enabled when the reset ended
+  bit enable_since_reset;
   real row_start_exempt_until;
   int atb_reset_edges;
   int atb_since_reset;
@@ -445,17 +493,29 @@ module trc_tb;
       fail($sformatf("atb_id 0x%02h, expected 0x%02h", value, atb_id_expected));
   endfunction
 
+  // The first row after a reset begins with an alignment, then trace-on if tracing is enabled. With tracing
+  // disabled the first entry is a flush, so the rest of that row is padding.
   function automatic void check_trace_start();
     bit aligned;
-    aligned = row_bytes[8] == 8'h01;
+    bit padded;
+    string expected;
+    aligned = 1;
+    padded = 1;
     for (int i = 0; i < 8; i++)
       if (row_bytes[i] != 8'hFF)
         aligned = 0;
+    for (int i = 8; i < 32; i++)
+      if (row_bytes[i] != 8'h00)
+        padded = 0;
     trace_starts_checked++;
-    if (!aligned)
-      fail($sformatf("first row after a trace restart starts %02h %02h %02h %02h %02h %02h %02h %02h %02h, expected an alignment and trace-on",
+    if (row_start_traced)
+      expected = "trace-on";
+    else
+      expected = "padding";
+    if (!aligned || (row_bytes[8] == 8'h01 ? !(row_start_traced || enable_since_reset) : row_start_traced || !padded))
+      fail($sformatf("first row after a reset starts %02h %02h %02h %02h %02h %02h %02h %02h %02h %02h, expected an alignment and %s",
                      row_bytes[0], row_bytes[1], row_bytes[2], row_bytes[3], row_bytes[4], row_bytes[5],
-                     row_bytes[6], row_bytes[7], row_bytes[8]));
+                     row_bytes[6], row_bytes[7], row_bytes[8], row_bytes[9], expected));
   endfunction
 
   function automatic void take_beat();
@@ -479,6 +539,7 @@ module trc_tb;
     end
 
     beat_waiting = 0;
+    beats_taken++;
     for (int i = 0; i < 16; i++)
       row_bytes[16*beat_index+i] = atb_data[8*i +: 8];
     if (beat_index == 0) begin
@@ -609,6 +670,8 @@ module trc_tb;
   int ring_reset_edges;
   int ring_since_reset;
   int ring_resets;
+  bit ring_run_dropped;
+  int ring_dropped_checked;
 
   function automatic void reset_shadow();
     register_shadow[0] = 8'hC7;
@@ -665,15 +728,22 @@ module trc_tb;
       ring_expect.delete();
       ring_position = 0;
       ring_out_position = 0;
+      ring_run_dropped = ring_in_valid === 1'b1;
       reset_shadow();
     end else begin
       ring_reset_edges = 0;
       ring_since_reset++;
       skip = ring_since_reset <= RING_SKIP;
+      if (ring_in_valid !== 1'b1)
+        ring_run_dropped = 0;
 
       // Expected output for this input
+      // A run under way at the reset is dropped to its end, or the next node would take its tail for a frame.
       expect_value = '{check: !skip, valid: ring_in_valid, data: ring_in_data, mask: ring_in_valid ? 8'hFF : 8'h00};
-      if (ring_in_valid) begin
+      if (ring_run_dropped) begin
+        expect_value = '{check: 1, valid: 0, data: 8'h00, mask: 8'h00};
+        ring_dropped_checked++;
+      end else if (ring_in_valid) begin
         if (ring_position == 0) begin
           ring_frame_checked = !skip;
           ring_frame_served = !ring_in_data[7] && ring_in_data[6:0] == 7'd0;
@@ -768,6 +838,7 @@ module trc_tb;
   // CONFIGURATION
   task automatic enable_trace();
     trace_forbidden = 0;
+    enable_since_reset = 1;
     ring_write(REG_CTRL, 8'h01);
     #(CONFIG_MARGIN_NS);
     trace_expected = 1;
@@ -871,7 +942,9 @@ module trc_tb;
       flush_core_reset = 1;
     if (core) begin
       row_start_exempt_until = $realtime + 3 * ATB_PERIOD_NS;
-      check_row_start = enabled && !ring;
+      check_row_start = !ring;
+      row_start_traced = enabled;
+      enable_since_reset = 0;
     end
 
     // Step off the clock edge that the caller may stand on, so every domain sees the assertion between edges.
@@ -897,7 +970,9 @@ module trc_tb;
       if (atb_rst_n === 1'b0 && $realtime >= release_atb) begin
         atb_rst_n = 1'b1;
         row_start_exempt_until = $realtime;
-        check_row_start = enabled && !ring;
+        check_row_start = !ring;
+        row_start_traced = enabled;
+        enable_since_reset = 0;
       end
       if (ring_rst_n === 1'b0 && $realtime >= release_ring)
         ring_rst_n = 1'b1;
@@ -966,6 +1041,7 @@ module trc_tb;
     #(real'(sequence_random.range(0, 20)));
     core_rst_n = 1'b1;
     checks_armed = 1;
+    check_row_start = 1;
     #(CONFIG_MARGIN_NS);
     trace_forbidden = 1;
     ring_read(REG_ID, value);
@@ -1109,7 +1185,39 @@ module trc_tb;
 
   task automatic run_waypoints();
     longint stalls_before;
+    longint beats_before;
+    longint records_before;
+    real rate;
     enable_trace();
+
+    // Seven requests a record
+    core_mode = CORE_SHORT;
+    ready_percent = 100;
+    core_wait(300);
+    records_before = records_committing;
+    core_wait(2000);
+    rate = real'(records_committing - records_before) / 2000.0;
+    $display("seven requests a record: %0.3f records a cycle", rate);
+    if (rate < SHORT_RATE_MIN)
+      fail($sformatf("%0.3f records a cycle with seven requests each, expected at least %0.2f", rate, SHORT_RATE_MIN));
+
+    // Drain during full-rate writes
+    core_mode = CORE_IDLE;
+    core_wait(800);
+    core_mode = CORE_WIDE;
+    core_wait(100);
+    ready_hold_low = 1;
+    core_wait(200);
+    ready_hold_low = 0;
+    atb_wait(8);
+    beats_before = beats_taken;
+    atb_wait(400);
+    rate = real'(beats_taken - beats_before) / 400.0;
+    $display("drain with rows written every cycle: %0.3f beats a cycle", rate);
+    if (rate < DRAIN_RATE_MIN)
+      fail($sformatf("ATB drained %0.3f beats a cycle from a buffer holding rows, expected 1", rate));
+
+    // Eight waypoints a record
     core_mode = CORE_WAYPOINTS;
     ready_percent = 90;
     stalls_before = stall_cycles;
@@ -1392,14 +1500,17 @@ module trc_tb;
       flush(answered);
     end
 
-    // Idle core, and a disabled block
+    // Idle core, then a disabled block
+    // Each reset follows a padded row, so packer state left from the padding would show in the first row.
     core_mode = CORE_IDLE;
     core_wait(200);
+    flush(answered);
     reset_one(1, 0, 0, RESET_MIN_NS);
     core_mode = CORE_RANDOM;
     core_wait(400);
     flush(answered);
     disable_trace();
+    flush(answered);
     reset_one(1, 0, 0, random_reset_length());
     core_wait(400);
     flush(answered);
@@ -1435,7 +1546,18 @@ module trc_tb;
     reset_one(0, 1, 0, RESET_MIN_NS);
     core_wait(500);
     flush(answered);
+
+    // Idle core, then a disabled block
+    // Each reset follows a padded row, so packer state left from the padding would show in the first row.
+    core_mode = CORE_IDLE;
+    core_wait(200);
+    flush(answered);
+    reset_one(0, 1, 0, RESET_MIN_NS);
+    core_mode = CORE_RANDOM;
+    core_wait(400);
+    flush(answered);
     disable_trace();
+    flush(answered);
     reset_one(0, 1, 0, RESET_MIN_NS);
     core_wait(200);
     flush(answered);
@@ -1492,6 +1614,24 @@ module trc_tb;
     #0.2;
     ring_rst_n = 1'b1;
     ring_wait(12);
+    check_register(REG_ID, 8'hC7);
+
+    // Run across the release
+    // Its bytes are served headers (0x80), which every node passes on unchanged.
+    ring_wait(1);
+    ring_drive.delete();
+    ring_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    @(posedge ring_clk);
+    repeat (12)
+      ring_drive.push_back({1'b1, 8'h80});
+    ring_drive.push_back({1'b0, 8'h00});
+    ring_wait(4);
+    #0.2;
+    ring_rst_n = 1'b1;
+    ring_wait(12);
+    if (ring_dropped_checked < 8)
+      fail($sformatf("only %0d bytes of the run across the release were checked", ring_dropped_checked));
     check_register(REG_ID, 8'hC7);
     enable_trace();
     core_wait(600);
