@@ -148,7 +148,8 @@ Second review
      - serious
      - At the counter's maximum the cycle-count packet is sent with N = 2^40 and a new run starts with the same
        count.
-     - the model self-test (the testbench cannot reach 2^40 cycles)
+     - the model self-test and the run-length coder's unit test, which preloads the run counter (the
+       testbench cannot reach 2^40 cycles)
    * - S2
      - After an ATB reset alone, old rows were drained with a gap and the trace resumed in the middle of a packet.
      - serious
