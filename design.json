@@ -77,7 +77,8 @@
       "+test=atb_reset +seed=7",
       "+test=ring_reset +seed=8",
       "+test=resets +seed=9",
-      "+test=directed +seed=10"
+      "+test=directed +seed=10",
+      "+test=flush_release +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

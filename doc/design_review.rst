@@ -181,8 +181,8 @@ Found in verification
 This case was found after the RTL freeze, while the bench's judgement of flushes across a core reset was
 corrected, and confirmed by stepping a flush request across the release of ``core_rst_n`` in 0.1 ns steps. It
 breaks the flush handshake of the interface specification (ATB master, flush handshake), which says
-that ``atb_afready`` always follows a taken request unless the ATB side itself is reset. The RTL is not changed
-yet.
+that ``atb_afready`` always follows a taken request unless the ATB side itself is reset. The RTL is fixed and
+the directed run ``flush_release`` covers it.
 
 .. list-table::
    :header-rows: 1
@@ -201,10 +201,44 @@ yet.
        until the next core or ATB reset. The window is the one ATB cycle in which the release of ``core_rst_n``
        leaves the ATB side's synchronizer.
      - serious
-     - Open. Mark the request as left without a row when it is taken while the ATB side still sees the core reset
-       (``orphaned_q`` in ``trc_atb_master``), or keep it waiting in the crossing instead of clearing it.
-     - none yet. The bench's runs raise their flushes ahead of a reset, never at its release, so a directed case
-       is to come with the fix.
+     - Fixed after the freeze. A request taken while the ATB side still sees the core reset is marked as left
+       without a row at the same edge (``orphaned_q`` in ``trc_atb_master`` is also set from the take), so it is
+       answered once the master holds no row, like one pending at the reset.
+     - flush_release
+
+The run ``flush_release`` requests a flush at 0.1 ns steps from 3.5 ns before to 6.5 ns after the release of a
+core reset of 40 ns, which is at least three ``atb_clk`` cycles on each side of the edge at which the ATB side
+sees the release. It scans twice, with the release 0.05 ns and 1.2 ns ahead of an ``atb_clk`` edge. In the first
+scan the core side of the request crossing is still in reset when the ATB side leaves it, and in the second it
+has already left. Every request must be answered within 40 ``atb_clk`` cycles, STATUS.FLUSH_PENDING must read 0
+after it, and the next flush must be answered with its padded row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``flush_release`` (seed 11)
+     - Frozen RTL (f6f2edf)
+     - Fixed RTL
+   * - Requests lost, release 0.05 ns ahead
+     - 12 of 101
+     - 0 of 101
+   * - Requests lost, release 1.2 ns ahead
+     - 13 of 101
+     - 0 of 101
+   * - Result
+     - 50 failures, the same in both simulators
+     - pass in both simulators
+
+We found no other edge of the release that loses a request. A request taken once the ATB side has left the reset
+is launched as a toggle, which is held until the core side returns it, so it arrives however late the core side
+leaves its reset. The first scan covers that order.
+
+Two faults of the bench showed up in this run and are corrected. The check of the first row after a reset read
+bytes 16 to 31 at the first beat, when they still held the previous row, so it now runs at the second beat. It
+also allows a first row of alignment and padding when a flush was raised after the release and before
+``retire_stall`` fell, because such a flush reaches the core domain before its configuration copy and so finds
+tracing disabled.
 
 Review runs
 ===========

@@ -595,7 +595,8 @@ in flight before it.
   pointers, run and atom state, flush mark), and the row FIFO is emptied on both sides.
 - The ATB master finishes the row that it holds. A pending flush is answered once the master holds no row.
 - After the reset ``retire_stall`` stays high until the core domain holds its configuration copy. Tracing then
-  restarts (if enabled) with alignment and trace-on, and a sync at the first waypoint.
+  restarts (if enabled) with alignment and trace-on, and a sync at the first waypoint. A flush that reaches the
+  core domain before that copy finds tracing disabled, so its row holds an alignment packet and padding only.
 
 ``atb_rst_n`` alone
 -------------------
@@ -657,8 +658,8 @@ Requests that meet
    * - ``core_rst_n`` against a pending flush
      - The flush is answered once the master holds no row. A flush taken while the ATB side still sees the core
        reset, up to three ``atb_clk`` cycles after ``core_rst_n`` rises, is answered the same way, without a
-       padded row. A flush taken in the one cycle in which the release leaves the ATB side's synchronizer is
-       lost (case V1 of the design review, open).
+       padded row. This includes the cycle in which the release leaves the ATB side's synchronizer (case V1 of
+       the design review).
    * - ``atb_rst_n`` against a row or flush in flight
      - The row and the pending flag are dropped, and the core side restarts the trace at a row boundary.
    * - Any reset against a configuration copy or status snapshot in flight

@@ -110,7 +110,9 @@ module trc_atb_master
 
   // FLUSH HANDSHAKE
   // A core reset while a flush is pending leaves no marked row to wait for, so the
-  // flush is answered once the current row has gone.
+  // flush is answered once the current row has gone. A flush taken while the core
+  // reset is still seen here is cleared from the crossing at that edge, so it is
+  // marked the same way.
   logic pending_q;
   logic orphaned_q;
   logic afready_q;
@@ -127,7 +129,7 @@ module trc_atb_master
       afready_q <= 1'b0;
     end else begin
       pending_q <= flush_take || (pending_q && !flush_answer);
-      orphaned_q <= pending_q && !flush_answer && (orphaned_q || core_rst_in_atb);
+      orphaned_q <= (flush_take || (pending_q && !flush_answer)) && (orphaned_q || core_rst_in_atb);
       afready_q <= flush_answer;
     end
   end

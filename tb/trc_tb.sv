@@ -17,6 +17,8 @@ module trc_tb;
   localparam int RESTART_MARGIN = 32;          // core cycles from atb_rst_n release to a traced record
   localparam real CONFIG_MARGIN_NS = 300.0;    // ring response to both configuration copies
   localparam int RING_SKIP = 6;                // ring cycles after ring_rst_n release left unchecked
+  localparam int RELEASE_ANSWER_CYCLES = 40;   // atb_clk cycles from a request to atb_afready in the release scan
+  localparam real STATUS_MARGIN_NS = 60.0;     // ring snapshot of STATUS behind the ATB side
 
   // THROUGHPUT
   // Records of seven requests allow 6/7 records a cycle at the issue rate, and the stall loop brings the design
@@ -477,7 +479,9 @@ module trc_tb;
   bit last_row_padded;
   real row_offer_time;
   bit check_row_start;
+  bit row_start_due;                   // the row under way is the first after a reset
   bit row_start_traced;                // tracing was enabled when the reset ended
+  bit row_start_flush;                 // a flush may reach the core domain ahead of its configuration copy
   bit enable_since_reset;
   real row_start_exempt_until;
   int atb_reset_edges;
@@ -513,7 +517,8 @@ module trc_tb;
       expected = "trace-on";
     else
       expected = "padding";
-    if (!aligned || (row_bytes[8] == 8'h01 ? !(row_start_traced || enable_since_reset) : row_start_traced || !padded))
+    if (!aligned || (row_bytes[8] == 8'h01 ? !(row_start_traced || enable_since_reset)
+                                           : (row_start_traced && !row_start_flush) || !padded))
       fail($sformatf("first row after a reset starts %02h %02h %02h %02h %02h %02h %02h %02h %02h %02h, expected an alignment and %s",
                      row_bytes[0], row_bytes[1], row_bytes[2], row_bytes[3], row_bytes[4], row_bytes[5],
                      row_bytes[6], row_bytes[7], row_bytes[8], row_bytes[9], expected));
@@ -548,11 +553,15 @@ module trc_tb;
       check_row_id(atb_id);
       if (check_row_start && row_offer_time > row_start_exempt_until) begin
         check_row_start = 0;
-        check_trace_start();
+        row_start_due = 1;
       end
       beat_index = 1;
     end else begin
       beat_index = 0;
+      if (row_start_due) begin
+        row_start_due = 0;
+        check_trace_start();
+      end
       rows_received++;
       last_row_edge = atb_edges;
       last_row_padded = row_bytes[31] == 8'h00;
@@ -609,6 +618,7 @@ module trc_tb;
       if (beat_index == 1)
         rows_cut++;
       beat_index = 0;
+      row_start_due = 0;
       beat_waiting = 0;
       flush_active = 0;
       flush_request = 0;
@@ -641,6 +651,10 @@ module trc_tb;
         // The ATB side sees a core reset until a few ATB edges after its release, and a flush taken meanwhile
         // has no marked row to wait for, so it is judged like one pending at the reset.
         flush_core_reset = core_rst_n !== 1'b1 || $realtime < core_release_time + 3 * ATB_PERIOD_NS;
+        // Until the core domain holds its configuration copy again it traces nothing, so a flush that gets there
+        // first is a flush with tracing disabled and fills the first row with padding.
+        if (core_rst_n === 1'b1 && retire_stall !== 1'b0 && check_row_start)
+          row_start_flush = 1;
         flush_cover_index = record_count - 1 - FLUSH_MARGIN;
         atb_afvalid <= 1'b1;
       end
@@ -953,6 +967,7 @@ module trc_tb;
       row_start_exempt_until = $realtime + 3 * ATB_PERIOD_NS;
       check_row_start = !ring;
       row_start_traced = enabled;
+      row_start_flush = 0;
       enable_since_reset = 0;
     end
 
@@ -983,6 +998,7 @@ module trc_tb;
         row_start_exempt_until = $realtime;
         check_row_start = !ring;
         row_start_traced = enabled;
+        row_start_flush = 0;
         enable_since_reset = 0;
       end
       if (ring_rst_n === 1'b0 && $realtime >= release_ring)
@@ -1688,6 +1704,81 @@ module trc_tb;
     end
   endtask
 
+  // A flush is requested offset_ns from the release of a core reset of the minimum length, and the release lies
+  // lead_ns ahead of an atb_clk edge. The sink raises atb_afvalid at the first atb_clk edge after the request.
+  task automatic release_step(real lead_ns, real offset_ns, output bit answered);
+    int done_before;
+    int waited;
+    bit [7:0] status;
+
+    @(posedge atb_clk);
+    #(ATB_PERIOD_NS - lead_ns);
+    done_before = flushes_done;
+    fork
+      reset_one(1, 0, 0, RESET_MIN_NS);
+      begin
+        #(RESET_MIN_NS + offset_ns);
+        flush_request = 1;
+        waited = 0;
+        while (flushes_done == done_before && waited < RELEASE_ANSWER_CYCLES) begin
+          @(posedge atb_clk);
+          waited++;
+        end
+      end
+    join
+    answered = flushes_done > done_before;
+    if (!answered)
+      fail($sformatf("flush requested at %0.1f ns from the release of core_rst_n (lead %0.2f ns) not answered in %0d cycles",
+                     offset_ns, lead_ns, RELEASE_ANSWER_CYCLES));
+
+    // Pending flag
+    #(STATUS_MARGIN_NS);
+    ring_read(REG_STATUS, status);
+    if (status[4] !== 1'b0)
+      fail($sformatf("STATUS.FLUSH_PENDING still set after a flush requested at %0.1f ns from the release of core_rst_n",
+                     offset_ns));
+
+    // An ATB reset ends a lost flush, so the scan can go on.
+    if (!answered) begin
+      reset_one(0, 1, 0, RESET_MIN_NS);
+      return;
+    end
+
+    // Next flush
+    flush(answered);
+  endtask
+
+  task automatic run_flush_release();
+    real leads[2];
+    real offset;
+    bit answered;
+    int steps;
+    int lost;
+
+    leads = '{0.05, 1.2};
+    enable_trace();
+    core_mode = CORE_RANDOM;
+    ready_percent = 100;
+    core_wait(300);
+    flush(answered);
+
+    // The ATB side sees the release at its second atb_clk edge, 1.3 or 2.45 ns after it. The core side of the request
+    // crossing leaves the reset at its third core_clk edge (1.38 to 2.07 ns), so it is still held at the early edge
+    // and free at the late one.
+    foreach (leads[i]) begin
+      for (int step = 0; step <= 100; step++) begin
+        offset = -3.5 + 0.1 * real'(step);
+        release_step(leads[i], offset, answered);
+        steps++;
+        if (!answered)
+          lost++;
+      end
+    end
+    $display("release scan: %0d request times, %0d lost", steps, lost);
+
+    core_wait(600);
+  endtask
+
   // Directed records
   function automatic logic [63:0] lane_of(bit [2:0] class_code, bit taken);
     logic [63:0] lane;
@@ -1837,6 +1928,7 @@ module trc_tb;
     case (test_name)
       "workload": watchdog_ns = 80000.0;
       "full": watchdog_ns = 80000.0;
+      "flush_release": watchdog_ns = 100000.0;
       default: watchdog_ns = 60000.0;
     endcase
     $display("run %s, seed %0d, core_clk %0.5f ns", test_name, seed, core_period_ns);
@@ -1888,6 +1980,7 @@ module trc_tb;
       "ring_reset": run_ring_reset();
       "resets": run_resets();
       "directed": run_directed();
+      "flush_release": run_flush_release();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
