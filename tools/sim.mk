@@ -9,7 +9,7 @@ BENCH_BUILD ?= build/bench
 BENCH_PERIOD_NS := 0.68966
 
 # RUNS
-BENCH_RUNS := workload waypoints full flush ring core_reset atb_reset ring_reset resets directed
+BENCH_RUNS := workload waypoints full flush ring core_reset atb_reset ring_reset resets directed flush_release
 BENCH_ARGS_workload := +test=workload +seed=1
 BENCH_ARGS_waypoints := +test=waypoints +seed=2
 BENCH_ARGS_full := +test=full +seed=3
@@ -20,6 +20,7 @@ BENCH_ARGS_atb_reset := +test=atb_reset +seed=7
 BENCH_ARGS_ring_reset := +test=ring_reset +seed=8
 BENCH_ARGS_resets := +test=resets +seed=9
 BENCH_ARGS_directed := +test=directed +seed=10
+BENCH_ARGS_flush_release := +test=flush_release +seed=11
 
 # Each run leaves NAME.log and a one-line NAME.result (simulator, run, seconds, verdict). Verilator's own
 # closing lines begin with a dash and are not read.
@@ -28,7 +29,7 @@ define bench_result
 	$(1) > $(2).log 2>&1; \
 	end=$$(date +%s.%N); \
 	if [ "$$(grep -v '^- ' $(2).log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(2).log; then verdict=PASS; else verdict=FAIL; fi; \
-	awk -v s=$$start -v e=$$end -v sim=$(3) -v run=$* -v v=$$verdict 'BEGIN { printf "%-9s %-11s %7.2f s  %s\n", sim, run, e - s, v }' > $(2).result; \
+	awk -v s=$$start -v e=$$end -v sim=$(3) -v run=$* -v v=$$verdict 'BEGIN { printf "%-9s %-13s %7.2f s  %s\n", sim, run, e - s, v }' > $(2).result; \
 	cat $(2).result
 endef
 
