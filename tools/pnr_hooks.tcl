@@ -16,3 +16,18 @@ proc hook_clock_repair {max_skew route_args} {
   repair_clock_tree -max_skew $max_skew -judge_by worst_slack -route_args $route_args \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 }
+
+# TREE BUILDER LIMITS
+proc hook_tree_limits {} {
+  return {-max_skew 40 -max_slew 30}
+}
+
+# PLACEMENT SEED
+proc hook_placement_seed {} {
+  return {-random_seed 1}
+}
+
+# DETAILED ROUTE TIME LIMIT
+proc hook_route_time_limit {seconds} {
+  return [list -droute_time_limit $seconds]
+}
