@@ -190,7 +190,7 @@ make_region north_centre [concat [output_register retire_stall] [insts_matching 
 # GLOBAL PLACEMENT
 # A target density of 0.45 leaves room for the repair buffers and legalisation under the
 # 60% limit.
-global_placement -timing_driven -density 0.45 -overflow 0.05 -random_seed 1
+global_placement -timing_driven -density 0.45 -overflow 0.05 {*}[run_hook placement_seed]
 
 # SCAN STITCHING
 stitch_scan_chains 16 [expr {$width / 32}]
@@ -220,7 +220,7 @@ with_output_to_variable summary {
     set worst 0.0
     set total 0.0
     foreach path [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 0 -corner ss] {
+        -endpoint_path_count 1 -slack_max 0 -scenes ss] {
       set slack [get_property $path slack]
       set worst [expr {min($worst, $slack)}]
       set total [expr {$total + $slack}]
@@ -233,8 +233,8 @@ set handle [open $report_dir/slack.rpt w]
 puts $handle $mix
 puts $handle $summary
 close $handle
-report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/setup_ss.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $report_dir/hold_ff.rpt
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $report_dir/hold_ff.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
 
 save_stage place

@@ -34,8 +34,11 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 detailed_placement
 check_placement
-global_route -start_incremental
-global_route -end_incremental
+
+# The repair adds about 1,500 buffers and resizes about 16,000 cells. Routed again
+# incrementally, the block was left 248 tracks over the adjusted capacity (run R3), against
+# 52 when every net is routed afresh, so the global route is made again from the start.
+global_route -congestion_report_file $report_dir/congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_slack route_global
 
@@ -44,9 +47,10 @@ report_stage_slack route_global
 check_antennas -report_file $report_dir/antenna.rpt
 
 # DETAILED ROUTE
-# Signals stay on M2 to M7, and M1 carries only the ways into pins. A route that has not
-# closed after 30 minutes is stopped, with its violations in the report.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 1800 \
+# Signals stay on M2 to M7, and M1 carries only the ways into pins. Where the router can
+# stop itself, a route that has not closed after 30 minutes is stopped, with its violations
+# in the report.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 {*}[run_hook route_time_limit 1800] \
   -output_drc $report_dir/drc.rpt -verbose 1
 puts "ROUTE detailed route violations: [detailed_route_num_drvs]"
 
@@ -62,6 +66,6 @@ save_stage route
 extract_routed route
 report_stage_slack route
 report_wire_length -detailed_route -summary -file $report_dir/wire.rpt
-report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/setup_ss.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/hold_ff.rpt
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/hold_ff.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt

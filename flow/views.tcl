@@ -42,5 +42,5 @@ file rename -force $views/trc_top.spef $views/trc_top_$corner.spef
 report_parasitic_annotation
 
 # TIMING MODEL
-write_timing_model -corner $corner -library_name trc_top_$corner -cell_name trc_top $views/trc_top_$corner.lib
+write_timing_model -scene $corner -library_name trc_top_$corner -cell_name trc_top $views/trc_top_$corner.lib
 puts [format "VIEWS %s without input drivers: setup WNS %.1f ps, hold WNS %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
