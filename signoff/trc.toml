@@ -138,98 +138,334 @@ reason = "atb_syncreq pulses merged into one toggle, held until the core side re
 # scripts/ir_sources.py from the placed DEF (make ir-sources); make ir-sources-check compares them.
 [power]
 sources.VDD = [
-  ["M9", 7.600, -0.009],
-  ["M9", 7.600, 103.689],
-  ["M9", 29.200, -0.009],
-  ["M9", 29.200, 103.689],
-  ["M9", 50.800, -0.009],
-  ["M9", 50.800, 103.689],
-  ["M9", 72.400, -0.009],
-  ["M9", 72.400, 103.689],
-  ["M9", 94.000, -0.009],
-  ["M9", 94.000, 103.689],
-  ["M9", 115.600, -0.009],
-  ["M9", 115.600, 103.689],
-  ["M9", 137.200, -0.009],
-  ["M9", 137.200, 103.689],
-  ["M9", 158.800, -0.009],
-  ["M9", 158.800, 103.689],
-  ["M9", 180.400, -0.009],
-  ["M9", 180.400, 103.689],
-  ["M9", 202.000, -0.009],
-  ["M9", 202.000, 103.689],
-  ["M9", 223.600, -0.009],
-  ["M9", 223.600, 103.689],
-  ["M9", 245.200, -0.009],
-  ["M9", 245.200, 103.689],
-  ["M9", 266.800, -0.009],
-  ["M9", 266.800, 103.689],
-  ["M9", 288.400, -0.009],
-  ["M9", 288.400, 103.689],
-  ["M9", 310.000, -0.009],
-  ["M9", 310.000, 103.689],
-  ["M9", 331.600, -0.009],
-  ["M9", 331.600, 103.689],
-  ["M9", 353.200, -0.009],
-  ["M9", 353.200, 103.689],
-  ["M9", 374.800, -0.009],
-  ["M9", 374.800, 103.689],
-  ["M9", 396.400, -0.009],
-  ["M9", 396.400, 103.689],
-  ["M9", 418.000, -0.009],
-  ["M9", 418.000, 103.689],
-  ["M9", 439.600, -0.009],
-  ["M9", 439.600, 103.689],
-  ["M9", 461.200, -0.009],
-  ["M9", 461.200, 103.689],
-  ["M9", 482.800, -0.009],
-  ["M9", 482.800, 103.689],
+  ["M9", 4.740, -0.009],
+  ["M9", 4.740, 103.689],
+  ["M9", 10.740, -0.009],
+  ["M9", 10.740, 103.689],
+  ["M9", 16.740, -0.009],
+  ["M9", 16.740, 103.689],
+  ["M9", 22.740, -0.009],
+  ["M9", 22.740, 103.689],
+  ["M9", 28.740, -0.009],
+  ["M9", 28.740, 103.689],
+  ["M9", 34.740, -0.009],
+  ["M9", 34.740, 103.689],
+  ["M9", 40.740, -0.009],
+  ["M9", 40.740, 103.689],
+  ["M9", 46.740, -0.009],
+  ["M9", 46.740, 103.689],
+  ["M9", 52.740, -0.009],
+  ["M9", 52.740, 103.689],
+  ["M9", 58.740, -0.009],
+  ["M9", 58.740, 103.689],
+  ["M9", 64.740, -0.009],
+  ["M9", 64.740, 103.689],
+  ["M9", 70.740, -0.009],
+  ["M9", 70.740, 103.689],
+  ["M9", 76.740, -0.009],
+  ["M9", 76.740, 103.689],
+  ["M9", 82.740, -0.009],
+  ["M9", 82.740, 103.689],
+  ["M9", 88.740, -0.009],
+  ["M9", 88.740, 103.689],
+  ["M9", 94.740, -0.009],
+  ["M9", 94.740, 103.689],
+  ["M9", 100.740, -0.009],
+  ["M9", 100.740, 103.689],
+  ["M9", 106.740, -0.009],
+  ["M9", 106.740, 103.689],
+  ["M9", 112.740, -0.009],
+  ["M9", 112.740, 103.689],
+  ["M9", 118.740, -0.009],
+  ["M9", 118.740, 103.689],
+  ["M9", 124.740, -0.009],
+  ["M9", 124.740, 103.689],
+  ["M9", 130.740, -0.009],
+  ["M9", 130.740, 103.689],
+  ["M9", 136.740, -0.009],
+  ["M9", 136.740, 103.689],
+  ["M9", 142.740, -0.009],
+  ["M9", 142.740, 103.689],
+  ["M9", 148.740, -0.009],
+  ["M9", 148.740, 103.689],
+  ["M9", 154.740, -0.009],
+  ["M9", 154.740, 103.689],
+  ["M9", 160.740, -0.009],
+  ["M9", 160.740, 103.689],
+  ["M9", 166.740, -0.009],
+  ["M9", 166.740, 103.689],
+  ["M9", 172.740, -0.009],
+  ["M9", 172.740, 103.689],
+  ["M9", 178.740, -0.009],
+  ["M9", 178.740, 103.689],
+  ["M9", 184.740, -0.009],
+  ["M9", 184.740, 103.689],
+  ["M9", 190.740, -0.009],
+  ["M9", 190.740, 103.689],
+  ["M9", 196.740, -0.009],
+  ["M9", 196.740, 103.689],
+  ["M9", 202.740, -0.009],
+  ["M9", 202.740, 103.689],
+  ["M9", 208.740, -0.009],
+  ["M9", 208.740, 103.689],
+  ["M9", 214.740, -0.009],
+  ["M9", 214.740, 103.689],
+  ["M9", 220.740, -0.009],
+  ["M9", 220.740, 103.689],
+  ["M9", 226.740, -0.009],
+  ["M9", 226.740, 103.689],
+  ["M9", 232.740, -0.009],
+  ["M9", 232.740, 103.689],
+  ["M9", 238.740, -0.009],
+  ["M9", 238.740, 103.689],
+  ["M9", 244.740, -0.009],
+  ["M9", 244.740, 103.689],
+  ["M9", 250.740, -0.009],
+  ["M9", 250.740, 103.689],
+  ["M9", 256.740, -0.009],
+  ["M9", 256.740, 103.689],
+  ["M9", 262.740, -0.009],
+  ["M9", 262.740, 103.689],
+  ["M9", 268.740, -0.009],
+  ["M9", 268.740, 103.689],
+  ["M9", 274.740, -0.009],
+  ["M9", 274.740, 103.689],
+  ["M9", 280.740, -0.009],
+  ["M9", 280.740, 103.689],
+  ["M9", 286.740, -0.009],
+  ["M9", 286.740, 103.689],
+  ["M9", 292.740, -0.009],
+  ["M9", 292.740, 103.689],
+  ["M9", 298.740, -0.009],
+  ["M9", 298.740, 103.689],
+  ["M9", 304.740, -0.009],
+  ["M9", 304.740, 103.689],
+  ["M9", 310.740, -0.009],
+  ["M9", 310.740, 103.689],
+  ["M9", 316.740, -0.009],
+  ["M9", 316.740, 103.689],
+  ["M9", 322.740, -0.009],
+  ["M9", 322.740, 103.689],
+  ["M9", 328.740, -0.009],
+  ["M9", 328.740, 103.689],
+  ["M9", 334.740, -0.009],
+  ["M9", 334.740, 103.689],
+  ["M9", 340.740, -0.009],
+  ["M9", 340.740, 103.689],
+  ["M9", 346.740, -0.009],
+  ["M9", 346.740, 103.689],
+  ["M9", 352.740, -0.009],
+  ["M9", 352.740, 103.689],
+  ["M9", 358.740, -0.009],
+  ["M9", 358.740, 103.689],
+  ["M9", 364.740, -0.009],
+  ["M9", 364.740, 103.689],
+  ["M9", 370.740, -0.009],
+  ["M9", 370.740, 103.689],
+  ["M9", 376.740, -0.009],
+  ["M9", 376.740, 103.689],
+  ["M9", 382.740, -0.009],
+  ["M9", 382.740, 103.689],
+  ["M9", 388.740, -0.009],
+  ["M9", 388.740, 103.689],
+  ["M9", 394.740, -0.009],
+  ["M9", 394.740, 103.689],
+  ["M9", 400.740, -0.009],
+  ["M9", 400.740, 103.689],
+  ["M9", 406.740, -0.009],
+  ["M9", 406.740, 103.689],
+  ["M9", 412.740, -0.009],
+  ["M9", 412.740, 103.689],
+  ["M9", 418.740, -0.009],
+  ["M9", 418.740, 103.689],
+  ["M9", 424.740, -0.009],
+  ["M9", 424.740, 103.689],
+  ["M9", 430.740, -0.009],
+  ["M9", 430.740, 103.689],
+  ["M9", 436.740, -0.009],
+  ["M9", 436.740, 103.689],
+  ["M9", 442.740, -0.009],
+  ["M9", 442.740, 103.689],
+  ["M9", 448.740, -0.009],
+  ["M9", 448.740, 103.689],
+  ["M9", 454.740, -0.009],
+  ["M9", 454.740, 103.689],
+  ["M9", 460.740, -0.009],
+  ["M9", 460.740, 103.689],
+  ["M9", 466.740, -0.009],
+  ["M9", 466.740, 103.689],
+  ["M9", 472.740, -0.009],
+  ["M9", 472.740, 103.689],
+  ["M9", 478.740, -0.009],
+  ["M9", 478.740, 103.689],
+  ["M9", 484.740, -0.009],
+  ["M9", 484.740, 103.689],
+  ["M9", 490.740, -0.009],
+  ["M9", 490.740, 103.689],
 ]
 sources.VSS = [
-  ["M9", 4.000, -0.009],
-  ["M9", 4.000, 103.689],
-  ["M9", 25.600, -0.009],
-  ["M9", 25.600, 103.689],
-  ["M9", 47.200, -0.009],
-  ["M9", 47.200, 103.689],
-  ["M9", 68.800, -0.009],
-  ["M9", 68.800, 103.689],
-  ["M9", 90.400, -0.009],
-  ["M9", 90.400, 103.689],
-  ["M9", 112.000, -0.009],
-  ["M9", 112.000, 103.689],
-  ["M9", 133.600, -0.009],
-  ["M9", 133.600, 103.689],
-  ["M9", 155.200, -0.009],
-  ["M9", 155.200, 103.689],
-  ["M9", 176.800, -0.009],
-  ["M9", 176.800, 103.689],
-  ["M9", 198.400, -0.009],
-  ["M9", 198.400, 103.689],
-  ["M9", 220.000, -0.009],
-  ["M9", 220.000, 103.689],
-  ["M9", 241.600, -0.009],
-  ["M9", 241.600, 103.689],
-  ["M9", 263.200, -0.009],
-  ["M9", 263.200, 103.689],
-  ["M9", 284.800, -0.009],
-  ["M9", 284.800, 103.689],
-  ["M9", 306.400, -0.009],
-  ["M9", 306.400, 103.689],
-  ["M9", 328.000, -0.009],
-  ["M9", 328.000, 103.689],
-  ["M9", 349.600, -0.009],
-  ["M9", 349.600, 103.689],
-  ["M9", 371.200, -0.009],
-  ["M9", 371.200, 103.689],
-  ["M9", 392.800, -0.009],
-  ["M9", 392.800, 103.689],
-  ["M9", 414.400, -0.009],
-  ["M9", 414.400, 103.689],
-  ["M9", 436.000, -0.009],
-  ["M9", 436.000, 103.689],
-  ["M9", 457.600, -0.009],
-  ["M9", 457.600, 103.689],
-  ["M9", 479.200, -0.009],
-  ["M9", 479.200, 103.689],
+  ["M9", 1.740, -0.009],
+  ["M9", 1.740, 103.689],
+  ["M9", 7.740, -0.009],
+  ["M9", 7.740, 103.689],
+  ["M9", 13.740, -0.009],
+  ["M9", 13.740, 103.689],
+  ["M9", 19.740, -0.009],
+  ["M9", 19.740, 103.689],
+  ["M9", 25.740, -0.009],
+  ["M9", 25.740, 103.689],
+  ["M9", 31.740, -0.009],
+  ["M9", 31.740, 103.689],
+  ["M9", 37.740, -0.009],
+  ["M9", 37.740, 103.689],
+  ["M9", 43.740, -0.009],
+  ["M9", 43.740, 103.689],
+  ["M9", 49.740, -0.009],
+  ["M9", 49.740, 103.689],
+  ["M9", 55.740, -0.009],
+  ["M9", 55.740, 103.689],
+  ["M9", 61.740, -0.009],
+  ["M9", 61.740, 103.689],
+  ["M9", 67.740, -0.009],
+  ["M9", 67.740, 103.689],
+  ["M9", 73.740, -0.009],
+  ["M9", 73.740, 103.689],
+  ["M9", 79.740, -0.009],
+  ["M9", 79.740, 103.689],
+  ["M9", 85.740, -0.009],
+  ["M9", 85.740, 103.689],
+  ["M9", 91.740, -0.009],
+  ["M9", 91.740, 103.689],
+  ["M9", 97.740, -0.009],
+  ["M9", 97.740, 103.689],
+  ["M9", 103.740, -0.009],
+  ["M9", 103.740, 103.689],
+  ["M9", 109.740, -0.009],
+  ["M9", 109.740, 103.689],
+  ["M9", 115.740, -0.009],
+  ["M9", 115.740, 103.689],
+  ["M9", 121.740, -0.009],
+  ["M9", 121.740, 103.689],
+  ["M9", 127.740, -0.009],
+  ["M9", 127.740, 103.689],
+  ["M9", 133.740, -0.009],
+  ["M9", 133.740, 103.689],
+  ["M9", 139.740, -0.009],
+  ["M9", 139.740, 103.689],
+  ["M9", 145.740, -0.009],
+  ["M9", 145.740, 103.689],
+  ["M9", 151.740, -0.009],
+  ["M9", 151.740, 103.689],
+  ["M9", 157.740, -0.009],
+  ["M9", 157.740, 103.689],
+  ["M9", 163.740, -0.009],
+  ["M9", 163.740, 103.689],
+  ["M9", 169.740, -0.009],
+  ["M9", 169.740, 103.689],
+  ["M9", 175.740, -0.009],
+  ["M9", 175.740, 103.689],
+  ["M9", 181.740, -0.009],
+  ["M9", 181.740, 103.689],
+  ["M9", 187.740, -0.009],
+  ["M9", 187.740, 103.689],
+  ["M9", 193.740, -0.009],
+  ["M9", 193.740, 103.689],
+  ["M9", 199.740, -0.009],
+  ["M9", 199.740, 103.689],
+  ["M9", 205.740, -0.009],
+  ["M9", 205.740, 103.689],
+  ["M9", 211.740, -0.009],
+  ["M9", 211.740, 103.689],
+  ["M9", 217.740, -0.009],
+  ["M9", 217.740, 103.689],
+  ["M9", 223.740, -0.009],
+  ["M9", 223.740, 103.689],
+  ["M9", 229.740, -0.009],
+  ["M9", 229.740, 103.689],
+  ["M9", 235.740, -0.009],
+  ["M9", 235.740, 103.689],
+  ["M9", 241.740, -0.009],
+  ["M9", 241.740, 103.689],
+  ["M9", 247.740, -0.009],
+  ["M9", 247.740, 103.689],
+  ["M9", 253.740, -0.009],
+  ["M9", 253.740, 103.689],
+  ["M9", 259.740, -0.009],
+  ["M9", 259.740, 103.689],
+  ["M9", 265.740, -0.009],
+  ["M9", 265.740, 103.689],
+  ["M9", 271.740, -0.009],
+  ["M9", 271.740, 103.689],
+  ["M9", 277.740, -0.009],
+  ["M9", 277.740, 103.689],
+  ["M9", 283.740, -0.009],
+  ["M9", 283.740, 103.689],
+  ["M9", 289.740, -0.009],
+  ["M9", 289.740, 103.689],
+  ["M9", 295.740, -0.009],
+  ["M9", 295.740, 103.689],
+  ["M9", 301.740, -0.009],
+  ["M9", 301.740, 103.689],
+  ["M9", 307.740, -0.009],
+  ["M9", 307.740, 103.689],
+  ["M9", 313.740, -0.009],
+  ["M9", 313.740, 103.689],
+  ["M9", 319.740, -0.009],
+  ["M9", 319.740, 103.689],
+  ["M9", 325.740, -0.009],
+  ["M9", 325.740, 103.689],
+  ["M9", 331.740, -0.009],
+  ["M9", 331.740, 103.689],
+  ["M9", 337.740, -0.009],
+  ["M9", 337.740, 103.689],
+  ["M9", 343.740, -0.009],
+  ["M9", 343.740, 103.689],
+  ["M9", 349.740, -0.009],
+  ["M9", 349.740, 103.689],
+  ["M9", 355.740, -0.009],
+  ["M9", 355.740, 103.689],
+  ["M9", 361.740, -0.009],
+  ["M9", 361.740, 103.689],
+  ["M9", 367.740, -0.009],
+  ["M9", 367.740, 103.689],
+  ["M9", 373.740, -0.009],
+  ["M9", 373.740, 103.689],
+  ["M9", 379.740, -0.009],
+  ["M9", 379.740, 103.689],
+  ["M9", 385.740, -0.009],
+  ["M9", 385.740, 103.689],
+  ["M9", 391.740, -0.009],
+  ["M9", 391.740, 103.689],
+  ["M9", 397.740, -0.009],
+  ["M9", 397.740, 103.689],
+  ["M9", 403.740, -0.009],
+  ["M9", 403.740, 103.689],
+  ["M9", 409.740, -0.009],
+  ["M9", 409.740, 103.689],
+  ["M9", 415.740, -0.009],
+  ["M9", 415.740, 103.689],
+  ["M9", 421.740, -0.009],
+  ["M9", 421.740, 103.689],
+  ["M9", 427.740, -0.009],
+  ["M9", 427.740, 103.689],
+  ["M9", 433.740, -0.009],
+  ["M9", 433.740, 103.689],
+  ["M9", 439.740, -0.009],
+  ["M9", 439.740, 103.689],
+  ["M9", 445.740, -0.009],
+  ["M9", 445.740, 103.689],
+  ["M9", 451.740, -0.009],
+  ["M9", 451.740, 103.689],
+  ["M9", 457.740, -0.009],
+  ["M9", 457.740, 103.689],
+  ["M9", 463.740, -0.009],
+  ["M9", 463.740, 103.689],
+  ["M9", 469.740, -0.009],
+  ["M9", 469.740, 103.689],
+  ["M9", 475.740, -0.009],
+  ["M9", 475.740, 103.689],
+  ["M9", 481.740, -0.009],
+  ["M9", 481.740, 103.689],
+  ["M9", 487.740, -0.009],
+  ["M9", 487.740, 103.689],
 ]
