@@ -20,10 +20,14 @@ foreach inst $srams { [$inst findITerm clk] disconnect }
 
 # TREES
 # Clock wires are estimated on M5, where the trunks run; the platform's figure is for M2.
+# Where the tree builder takes limits of its own, the hooks give them (40 ps of skew and
+# 30 ps of slew at the registers). No tree net may run further than 50 um: routed, the tree
+# nets of 100 to 220 um that the builder left (61 of them in run R9c) came 13 to 20 ps slower
+# each than estimated, which was most of the 29 ps of skew that routing added.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 40 -max_slew 30
+  -distance_between_buffers 50 {*}[run_hook tree_limits]
 report_cts -out_file $report_dir/cts.rpt
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -111,6 +115,191 @@ proc even_out_tree {} {
 }
 set splits 0
 even_out_tree
+
+# LATE AND EARLY LEAVES
+# A few leaf buffers of the built tree drive their registers 25 to 40 ps from the mean of all
+# registers, and routing moved them further (central leaves of run R9b: +39 ps after the
+# tree, +66 ps routed). Each leaf buffer whose registers lie more than leaf_aim from the mean
+# is fed instead from a tree net of the same branch (behind the same clock gate, or behind
+# none) within reach. The four best feeds by estimate are timed, and the one that brings the
+# leaf nearest the mean is kept, as for the SRAM buffers below.
+set leaf_aim 15.0
+set leaf_reach 60.0
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc is_tree_buffer {inst} {
+  expr {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}
+}
+
+# The branch of a clock net is the clock gate, or the clock port, above it through the tree's
+# buffers.
+proc clock_branch {net} {
+  set driver [clock_driver $net]
+  if {$driver eq ""} { return [[lindex [$net getBTerms] 0] getName] }
+  set inst [$driver getInst]
+  if {![is_tree_buffer $inst]} { return [$inst getName] }
+  clock_branch [[$inst findITerm A] getNet]
+}
+
+proc iterm_arrival {iterm} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+proc mean_arrival {iterms} {
+  expr {[tcl::mathop::+ {*}[lmap iterm $iterms { iterm_arrival $iterm }]] / [llength $iterms]}
+}
+
+proc tune_leaf_feeds {clock} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set registers {}
+  set leaves {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -cells]] {
+    if {![get_property $pin is_clock]} continue
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+    lappend registers $iterm
+    set driver [clock_driver [$iterm getNet]]
+    if {$driver ne "" && [is_tree_buffer [$driver getInst]]} { dict lappend leaves [$driver getInst] $iterm }
+  }
+  set mean [mean_arrival $registers]
+
+  set feeds {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver $net]
+    if {$driver eq "" || [dict exists $leaves [$driver getInst]]} continue
+    if {[is_tree_buffer [$driver getInst]] || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend feeds [list $net $driver [clock_branch $net]]
+    }
+  }
+
+  set tuned 0
+  dict for {leaf sinks} $leaves {
+    set offset [expr {[mean_arrival $sinks] - $mean}]
+    if {abs($offset) <= $::leaf_aim} continue
+    set input [$leaf findITerm A]
+    set feed [$input getNet]
+    set feed_arrival [iterm_arrival [clock_driver $feed]]
+    set branch [clock_branch $feed]
+    lassign [$leaf getLocation] x y
+    set ranked {}
+    foreach entry $feeds {
+      lassign $entry net driver net_branch
+      if {$net eq $feed || $net_branch ne $branch} continue
+      lassign [[$driver getInst] getLocation] dx dy
+      if {hypot($dx - $x, $dy - $y) > $::leaf_reach * $dbu} continue
+      lappend ranked [list [expr {abs($offset + [iterm_arrival $driver] - $feed_arrival)}] $net]
+    }
+    set best $feed
+    set best_error [expr {abs($offset)}]
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 3] {
+      set candidate [lindex $entry 1]
+      $input disconnect
+      $input connect $candidate
+      estimate_parasitics -placement
+      set error [expr {abs([mean_arrival $sinks] - $mean)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $candidate
+      }
+    }
+    $input disconnect
+    $input connect $best
+    if {$best ne $feed} { incr tuned }
+    puts [format "CTS leaf %s: %d registers at %+.1f ps, %s" [$leaf getName] [llength $sinks] $offset \
+      [expr {$best eq $feed ? "kept" : [format "now within %.1f ps" $best_error]}]]
+  }
+  estimate_parasitics -placement
+  puts "CTS $clock leaves fed anew: $tuned"
+}
+# The same is done a level up for the clock gates: a gate whose registers lie more than
+# gate_aim from the mean, the row FIFO's above all, is fed from another tree net outside any
+# gated branch.
+set gate_aim 8.0
+set gate_reach 80.0
+
+proc branch_registers {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+      lappend sinks {*}[branch_registers [[$inst findITerm Y] getNet]]
+    } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc tune_gate_feeds {clock} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set registers {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -cells]] {
+    if {![get_property $pin is_clock]} continue
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { lappend registers $iterm }
+  }
+  set mean [mean_arrival $registers]
+  set feeds {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver $net]
+    if {$driver ne "" && [is_tree_buffer [$driver getInst]] && [clock_branch $net] eq $clock} { lappend feeds [list $net $driver] }
+  }
+  set tuned 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm CLK]
+    set feed [$input getNet]
+    if {$feed eq "NULL" || [clock_branch $feed] ne $clock} continue
+    set sinks [branch_registers [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} continue
+    set offset [expr {[mean_arrival $sinks] - $mean}]
+    if {abs($offset) <= $::gate_aim} continue
+    set feed_driver [clock_driver $feed]
+    set feed_arrival [expr {$feed_driver eq "" ? 0.0 : [iterm_arrival $feed_driver]}]
+    lassign [$inst getLocation] x y
+    set ranked {}
+    foreach entry $feeds {
+      lassign $entry net driver
+      if {$net eq $feed} continue
+      lassign [[$driver getInst] getLocation] dx dy
+      if {hypot($dx - $x, $dy - $y) > $::gate_reach * $dbu} continue
+      lappend ranked [list [expr {abs($offset + [iterm_arrival $driver] - $feed_arrival)}] $net]
+    }
+    set best $feed
+    set best_error [expr {abs($offset)}]
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 3] {
+      set candidate [lindex $entry 1]
+      $input disconnect
+      $input connect $candidate
+      estimate_parasitics -placement
+      set error [expr {abs([mean_arrival $sinks] - $mean)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $candidate
+      }
+    }
+    $input disconnect
+    $input connect $best
+    if {$best ne $feed} { incr tuned }
+    puts [format "CTS gate %s: %d registers at %+.1f ps, %s" [$inst getName] [llength $sinks] $offset \
+      [expr {$best eq $feed ? "kept" : [format "now within %.1f ps" $best_error]}]]
+  }
+  estimate_parasitics -placement
+  puts "CTS $clock gates fed anew: $tuned"
+}
+tune_gate_feeds core_clk
+tune_leaf_feeds core_clk
 
 # SRAM CLOCK BUFFERS
 # Each SRAM gets a buffer of its own beside its clock pin, since the pin weighs as much as a
@@ -241,8 +430,8 @@ foreach inst [$block getInsts] {
 }
 puts "CTS hold repair added $hold_cells cells, $channel_cells delay cells in the SRAM row"
 report_stage_slack cts
-report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/setup_ss.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/hold_ff.rpt
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/hold_ff.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
 
 save_stage cts
