@@ -23,7 +23,7 @@ set max_skew 45
 # MISSES ON THE ROUTED BLOCK
 extract_routed eco
 report_stage_slack eco_before
-set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 1200 -output_drc $report_dir/drc.rpt]
+set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 {*}[run_hook route_time_limit 1200] -output_drc $report_dir/drc.rpt]
 
 # PORT BUFFERS
 # Every port that switches must meet a buffer, an inverter or a register's data pin before any
@@ -87,6 +87,129 @@ if {[info commands hook_clock_repair] ne ""} {
   hook_clock_repair $max_skew $route_args
   extract_routed eco
   report_stage_slack eco_clock
+}
+
+# PORT REGISTER CLOCKS
+# Sign-off holds the registers on port paths within 5% of the period of their clock's mean
+# arrival at these registers, at every corner: 34.5 ps on core_clk. The routed tree can leave
+# a capture flop at the far end of a leaf net outside that, as u_capture.g_lane[6].class_q[1]
+# was at 35.4 ps (run SO4). Each port register further than port_skew_aim from the mean at
+# the slow corner is moved to the leaf net within reach whose driver lands it nearest the
+# mean, and the touched nets are routed again. The aim leaves room for the other corners and
+# for the sign-off extraction. A leaf net takes at most two more registers, since a whole
+# cluster moved onto one leaf slowed it by 30 ps (run R9b).
+set port_skew_aim 20.0
+set port_reach 30.0
+set port_leaf_limit 2
+
+proc port_registers {clock} {
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports {retire_* atb_* ring_*}] {
+    if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+  }
+  set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                    [get_fanin -to $outputs -startpoints_only -only_cells]]
+  set block [ord::get_db_block]
+  set pins {}
+  foreach cell $cells {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock in [lmap c [get_property $pin clocks] { get_name $c }]} { dict set pins [get_full_name $pin] 1 }
+  }
+  dict keys $pins
+}
+
+proc pin_arrival {iterm} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# A register may only move between leaf nets behind the same clock gate, or behind none:
+# the branch of a clock net is the gate or port above it, through the tree's buffers.
+proc clock_branch {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} { return [[lindex [$net getBTerms] 0] getName] }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} { return [$inst getName] }
+  clock_branch [[$inst findITerm A] getNet]
+}
+
+proc even_out_port_registers {clock} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sinks [lmap name [port_registers $clock] { $block findITerm $name }]
+  set arrivals [lmap iterm $sinks { pin_arrival $iterm }]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  # Leaf nets: clock nets that drive a flop's clock pin, from a buffer of the tree.
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves [list $net $driver [pin_arrival $driver] [clock_branch $net]]
+        break
+      }
+    }
+  }
+
+  set moved 0
+  set taken {}
+  foreach iterm $sinks arrival $arrivals {
+    if {abs($arrival - $mean) <= $::port_skew_aim} continue
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set wire [expr {$arrival - [pin_arrival $driver]}]
+    set branch [clock_branch $net]
+    lassign [$iterm getAvgXY] found x y
+    set best $net
+    set best_error [expr {abs($arrival - $mean)}]
+    foreach leaf $leaves {
+      lassign $leaf candidate candidate_driver candidate_arrival candidate_branch
+      if {$candidate_branch ne $branch} continue
+      if {[dict exists $taken $candidate] && [dict get $taken $candidate] >= $::port_leaf_limit} continue
+      lassign [$candidate_driver getAvgXY] found cx cy
+      if {hypot($cx - $x, $cy - $y) > $::port_reach * $dbu} continue
+      set error [expr {abs($candidate_arrival + $wire - $mean)}]
+      if {$error < $best_error && $error <= $::port_skew_aim / 2} {
+        set best_error $error
+        set best $candidate
+      }
+    }
+    set name "[[$iterm getInst] getName]/CLK"
+    if {$best eq $net} {
+      puts [format "ECO port register %s at %+.1f ps: no nearer leaf within reach" $name [expr {$arrival - $mean}]]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict incr taken $best
+    incr moved
+    puts [format "ECO port register %s at %+.1f ps moved from %s to %s" $name [expr {$arrival - $mean}] [$net getName] [$best getName]]
+  }
+  puts [format "ECO %s port registers %d, mean arrival %.1f ps at ss, %d moved" $clock [llength $sinks] $mean $moved]
+  return $moved
+}
+
+global_route -start_incremental
+set port_moves [even_out_port_registers core_clk]
+global_route -end_incremental
+if {$port_moves} {
+  detailed_route {*}$route_args -verbose 1
+  puts "ECO port register clocks, detailed route violations: [detailed_route_num_drvs]"
+  extract_routed eco
+  report_stage_slack eco_port_clocks
 }
 
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1]]
