@@ -67,15 +67,25 @@ place: $(BUILD)/place/trc_top.odb
 # Skew and the SRAM lead are measured in one session a corner. The specification's limits
 # hold for the routed block, so a miss fails the final stage. After the tree the wires are
 # estimated, and a miss is only reported, while a script that cannot run fails either stage.
+# A core_clk skew miss on the routed block passes only while signoff/pending lists it under
+# core_clk_skew, and that row fails the stage once the skew is met.
 CORNERS_ALL := ss tt ff
 CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl flow/rules.tcl $(PNR_HOOKS)
 
 define skew_check
-	@for corner in $(CORNERS_ALL); do \
-	  CORNERS=$$corner SKEW_STAGE=$(1) $(PNR) scripts/skew.tcl > $(BUILD)/$(1)/skew_$$corner.log 2>&1; \
-	  status=$$?; grep '^SKEW' $(BUILD)/$(1)/skew_$$corner.log; \
-	  [ $$status -eq 0 ] || [ $$status -eq 2 -a "$(2)" = estimate ] || exit 1; \
-	done
+	@listed=$$(grep -c '^core_clk_skew ' signoff/pending); missed=0; \
+	for corner in $(CORNERS_ALL); do \
+	  log=$(BUILD)/$(1)/skew_$$corner.log; \
+	  CORNERS=$$corner SKEW_STAGE=$(1) $(PNR) scripts/skew.tcl > $$log 2>&1; \
+	  status=$$?; grep '^SKEW' $$log; \
+	  if [ $$status -eq 2 ] && grep -q '^SKEW FAIL .* core_clk skew ' $$log; then missed=1; fi; \
+	  if [ $$status -eq 0 ] || [ $$status -eq 2 -a "$(2)" = estimate ]; then continue; fi; \
+	  if [ $$status -eq 2 -a $$listed -eq 1 ] && ! grep '^SKEW FAIL' $$log | grep -qv ' core_clk skew '; then \
+	    echo "SKEW PENDING $$corner core_clk skew, listed in signoff/pending"; continue; fi; \
+	  exit 1; \
+	done; \
+	if [ "$(2)" != estimate -a $$listed -eq 1 -a $$missed -eq 0 ]; then \
+	  echo "SKEW FAIL signoff/pending lists core_clk_skew but the skew is met: remove the row"; exit 1; fi
 	@cat $(BUILD)/$(1)/reports/skew_*.rpt > $@
 endef
 
@@ -127,10 +137,18 @@ $(BUILD)/final/trc_top.odb: $(BUILD)/final/inputs.sha
 $(BUILD)/final/skew.rpt: $(BUILD)/final/trc_top.odb scripts/skew.tcl
 	$(call skew_check,final)
 
+# A miss of the clock trunk rule passes only while signoff/pending lists it under
+# clock_trunk_wire, and that row fails the stage once the rule is met.
 $(BUILD)/final/rules.rpt: $(BUILD)/final/trc_top.odb scripts/rules_report.py
-	python3 scripts/rules_report.py $(BUILD)/final/trc_top.def > $@.new || (cat $@.new; rm $@.new; exit 1)
+	@python3 scripts/rules_report.py $(BUILD)/final/trc_top.def > $@.new; status=$$?; cat $@.new; \
+	listed=$$(grep -c '^clock_trunk_wire ' signoff/pending); \
+	trunk=$$(grep -c '^FAIL clock trunks' $@.new); others=$$(grep '^FAIL' $@.new | grep -vc '^FAIL clock trunks'); \
+	if [ $$listed -eq 1 -a $$trunk -eq 0 ]; then \
+	  echo "RULES FAIL signoff/pending lists clock_trunk_wire but the rule is met: remove the row"; rm $@.new; exit 1; fi; \
+	complete=$$(tail -n 1 $@.new | grep -cE '^[0-9]+ passed, [0-9]+ failed$$'); \
+	if [ $$status -ne 0 ] && ! [ $$status -eq 1 -a $$listed -eq 1 -a $$others -eq 0 -a $$complete -eq 1 ]; then rm $@.new; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "RULES PENDING clock trunks, listed in signoff/pending"; fi
 	@mv $@.new $@
-	@cat $@
 
 $(BUILD)/final/trc_top.gds: $(BUILD)/final/trc_top.odb scripts/stream_gds.py
 	klayout -zz -rd def_file=$(BUILD)/final/trc_top.def -rd gds_file=$@ -r scripts/stream_gds.py \
