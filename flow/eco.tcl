@@ -21,7 +21,15 @@ set hold_margin 5
 set max_skew 45
 
 # MISSES ON THE ROUTED BLOCK
+# Port delays count from a register at the mean clock arrival, which the constraints pick when
+# they are read. Read before the wires, they picked another register than sign-off did, and a
+# scan input's hold met here by 5 ps missed at sign-off by 6 ps (run SO5), so both modes'
+# constraints are read again once the block is extracted.
 extract_routed eco
+read_sdc $::env(SDC_FUNC)
+read_sdc -mode shift $::env(SDC_SHIFT)
+set_mode func
+unset_case_analysis [get_ports scan_en]
 report_stage_slack eco_before
 set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 {*}[run_hook route_time_limit 1200] -output_drc $report_dir/drc.rpt]
 
