@@ -270,15 +270,15 @@ timing, SO2 the whole sign-off run on it.
    * - R15
      - Sign-off's ir check with sources at both ends of every M9 strap and 3 mW added to every
        SRAM
-     - 3.96% on VDD and 3.08% on VSS against 1% (SO2), at 183 mW of which the SRAMs take
-       141 mW. The M9 straps and the thin M6 and M7 straps both take a share.
-     - missed, open
+     - 3.96% on VDD and 3.08% on VSS against 1% on the first grid (SO2), at 183 mW of which the
+       SRAMs take 141 mW. 0.820% and 0.759% on the redesigned grid (IRG2, plan, power grid).
+     - met
    * - R16
      - Skew script over all 18,453 core_clk sinks, SRAM pins included, one corner a session
-     - 55.9, 44.3 and 44.3 ps at SS, TT and FF. SRAM lead -7.0 to +8.3 ps at SS. Hold repair
-       after the trees added 3,072 cells, 467 of them delay cells in the SRAM row (R3). The
-       skew moved to 89 ps in a run with a slightly different placement (R4).
-     - met in R3, fragile
+     - 55.9, 44.3 and 44.3 ps at SS, TT and FF, SRAM lead -7.0 to +8.3 ps at SS (R3). After the
+       V1 fix and the new grid, 68.5, 48.7 and 36.0 ps, SRAM lead -17.3 to +10.7 ps (R10):
+       routing slows the tree nets in the crowded middle band.
+     - lead met, skew missed at SS, open
    * - R17
      - First synthesis and the outline derivation
      - 58,656 cells and 9,655 um2 at SLOTS 6 (S1). The outline is 492.48 x 103.68 um. The

@@ -2,8 +2,6 @@
 Celadonite-TRC integration notes
 =================================
 
-.. |tbd| replace:: *to be filled*
-
 .. contents::
    :local:
    :depth: 1
@@ -18,8 +16,8 @@ what the cluster owner needs to drop the block in. The port behaviour is specifi
 Outline and pins
 ================
 
-The block is a rectangle of about 455 x 101 um (about 4.5:1), long axis east to west. The final outline is set at
-the first synthesis and frozen with the RTL (|tbd|). The block abuts the core on its north edge and the L2 slice on
+The block is a rectangle of 492.48 x 103.68 um (4.75:1), long axis east to west, set at the first synthesis and
+unchanged since the RTL freeze. The block abuts the core on its north edge and the L2 slice on
 its south edge.
 
 .. list-table::
@@ -65,9 +63,10 @@ router may use them without touching the block.
 Power
 =====
 
-The block's supply pins are its M9 straps. They run north to south over the whole height and continue into the
-core and the L2 slice, so the cluster's grid joins them at the block's north and south edges. M8 and M9 inside the
-block carry power only.
+The block's supply pins are its M9 straps, 82 for each of VDD and VSS, 2.0 um wide with 1.0 um between them, in
+VSS and VDD pairs every 6.0 um centred on the block. They run north to south over the whole height and continue
+into the core and the L2 slice, so the cluster's grid joins them at the block's north and south edges. M8 and M9
+inside the block carry power only.
 
 The static IR budget of 2% per rail is shared because the drops add.
 
@@ -80,8 +79,8 @@ Block, from both ends of every M9 strap to its cells     1%      7 mV
 
 The block's share is met with sources at both ends of every M9 strap and with every SRAM taken as active at 3 mW
 (60 mW for the 20 macros). The cluster must therefore hold its own drop within 1% up to the north and south ends of
-every M9 strap of every instance. The block's total power at the sustained workload is |tbd| (sign-off power
-check with the workload's activity).
+every M9 strap of every instance. The block's total power at the sustained workload is 185 mW at TT by sign-off's
+power check on run R10 (SO5), with each SRAM counted at its Liberty power plus 3 mW.
 
 
 Timing at the ports
@@ -89,7 +88,7 @@ Timing at the ports
 
 Port budgets are external delays counted from the mean arrival of the clock at the block's registers, not from
 the clock pin. The cluster times its side against the block's mean insertion delay, which the Liberty views carry
-(|tbd| from the clock tree report). Setup uncertainty is 3% of the period and hold uncertainty 8 ps.
+(on run R10b, 381 ps at SS, 283 ps at TT and 227 ps at FF over all core_clk registers, from the skew report). Setup uncertainty is 3% of the period and hold uncertainty 8 ps.
 
 .. list-table::
    :header-rows: 1

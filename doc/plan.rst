@@ -430,6 +430,24 @@ supply pins are its M9 straps, which run north to south and continue into the co
 the cluster's grid reaches them only at the block's north and south edges. The SRAMs join the grid through M5
 straps over their M4 supply pins. No strap lies on a reserved M6 or M7 track.
 
+Because the current enters only at the two long edges, it flows north and south through the vertical layers,
+and the SRAM row draws most of it. The grid is sized for that.
+
+======  ===============================================  ===================================================
+Layer   Straps                                           Reason
+======  ===============================================  ===================================================
+M9      2.0 um, VSS and VDD pairs every 6.0 um, 82 a     the deck's widest strap; the block's supply pins
+        net, centred on the block
+M8      2.0 um, pairs every 6.0 um                       joins the M9 straps and spreads the current east
+                                                         and west
+M7      one track each for VSS and VDD in every gap      vertical, carries current north and south; wider
+        between reserved tracks                          wires need spacing that no gap can give
+M6      one track each in every eighth gap               horizontal, joins M5 to M7
+M5      0.12 um pairs every 1.44 um, over the logic and  feeds the rails; at 5.76 um the rails under the
+        the SRAMs                                        busiest cells lost up to 17 mV
+======  ===============================================  ===================================================
+
+
 The static IR budget is 2% per rail, and it is shared between the levels because their drops add in series from
 the cluster's sources to the block's cells.
 
@@ -443,8 +461,9 @@ Total per rail                                             2%      14 mV
 
 The block's share is measured by the sign-off ir check with sources at both ends of every M9 strap and every SRAM
 at 3 mW (60 mW for the 20 macros), and the logic at the sustained workload's activity. Sign-off adds the 3 mW to
-what the SRAM's Liberty gives, so it counts 141 mW for the SRAMs and 183 mW in all. Run SO2 measured 3.96% on VDD
-and 3.08% on VSS, so the grid does not yet meet the block's 1%.
+what the SRAM's Liberty gives, so it counts 141 mW for the SRAMs and 183 mW in all, more than the specification's
+3 mW a macro. The first grid (M9 of 1.6 um every 21.6 um, M5 every 5.76 um, M7 in every eighth gap) measured 3.96%
+on VDD and 3.08% on VSS (SO2). The grid above measured 0.820% and 0.759% (run IRG2).
 
 
 Manufacturability rules

@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Figures are at the SS corner, with ideal clocks
 up to placement and extracted wires from R3 on, unless the row says otherwise. Hold is the
 worst hold slack at FF. Area is the placed standard-cell area, without the SRAMs. Stages not
-reached are left empty. ``signoff.csv`` holds the figures of run SO4 for sign-off's record
+reached are left empty. ``signoff.csv`` holds the figures of run SO6 for sign-off's record
 check, written by ``signoff run --record``.
 
 .. list-table::
@@ -201,3 +201,163 @@ check, written by ``signoff run --record``.
      -
      - electrical passes, 13 of 13 items
      - `closing.rst <closing.rst>`_
+   * - R8
+     - 7139d9a built again on a new machine
+     - final
+     - +19.8 (extracted)
+     - 0
+     - +5.3
+     - 39 tracks, 248 after repair
+     - 0
+     - 78,167 cells, skew 55.9 ps (as R7)
+     - `grid.rst <grid.rst>`_
+   * - IR8
+     - sign-off's ir check alone on R8
+     - sign-off (ir)
+     -
+     -
+     -
+     -
+     -
+     - 3.96% VDD, 3.08% VSS
+     - `grid.rst <grid.rst>`_
+   * - G1
+     - trial: R8 with a 2 um M8 and M9 mesh, M5 every 1.44 um, M7 in every gap (four threads)
+     - final
+     - +17.3 (extracted)
+     - 0
+     - +5.0
+     - 28 tracks, 244 after repair
+     - 0
+     - 80,217 cells, skew 79.1 ps, ir 0.955% (IRG1)
+     - `grid.rst <grid.rst>`_
+   * - N1
+     - trial: G1 with M5 at 5.76 um outside the SRAMs, tree built for skew alone
+     - final
+     - -8.9 (extracted)
+     - -60.2
+     - +5.4
+     -
+     - 0
+     - 80,749 cells, skew 79.2 ps, ir 1.59% VDD and 2.38% VSS (IRN1)
+     - `grid.rst <grid.rst>`_
+   * - T1
+     - trial: N1 with the timing-driven tree
+     - final
+     - +10.6 (extracted)
+     - 0
+     - +5.0
+     - 34 tracks, 40 after repair
+     - 0
+     - 78,353 cells, skew 64.8 ps, 0.453 um of trunk on M4
+     - `grid.rst <grid.rst>`_
+   * - R9
+     - ffc3c94 (V1 fix) with the mesh and M7 straps over the SRAMs only (not kept)
+     - final
+     - +10.8 (extracted)
+     - 0
+     - +5.2
+     - 32 tracks, 35 after repair
+     - 27,538 on the grid's own vias
+     - 78,304 cells, skew 55.0 ps
+     - `grid.rst <grid.rst>`_
+   * - R9b
+     - R9 with the grid's vias corrected
+     - final
+     - +10.6 (extracted)
+     - 0
+     - +5.1
+     - 26 tracks, 42 after repair
+     - 0
+     - 78,537 cells, skew 89.3 ps
+     - `grid.rst <grid.rst>`_
+   * - R9c
+     - R9b with gates and leaves fed anew after the tree
+     - final
+     - +14.3 (extracted)
+     - 0
+     - +5.0
+     - 23 tracks, 43 after repair
+     - 0
+     - 79,363 cells, skew 54.4 ps after the tree, 83.2 ps routed
+     - `grid.rst <grid.rst>`_
+   * - R9d
+     - R9c with tree nets capped at 50 um
+     - final
+     - +14.5 (extracted)
+     - 0
+     - +5.4
+     - 41 tracks, 39 after repair
+     - 0
+     - 79,475 cells, skew 71.3 ps
+     - `grid.rst <grid.rst>`_
+   * - R9e
+     - R9d with a non-default rule on every tree level (not kept)
+     - final
+     - +16.8 (extracted)
+     - 0
+     - +5.2
+     - 64 tracks, 68 after repair
+     - 0
+     - 80,332 cells, skew 68.3 ps, 457 um of trunks on M4
+     - `grid.rst <grid.rst>`_
+   * - G2
+     - trial: R9e on the grid of G1 with the SRAMs' M5 at 1.44 um (six threads)
+     - final
+     - +10.3 (extracted)
+     - 0
+     - +5.3
+     - 54 tracks, 67 after repair
+     - 0
+     - 81,116 cells, skew 60.0 ps, 476 um of trunks on M4, ir 0.820% (IRG2)
+     - `grid.rst <grid.rst>`_
+   * - R10
+     - 725157e, the grid of G2, the tree of R9d
+     - final and GDS
+     - +10.8 (extracted)
+     - 0
+     - +5.2
+     - 40 tracks, 56 after repair
+     - 0
+     - 80,663 cells, skew 68.5, 48.7 and 36.0 ps, 0.144 um of trunk on M4
+     - `grid.rst <grid.rst>`_
+   * - SO5
+     - whole sign-off run on R10, with --record
+     - sign-off
+     - met
+     - 0
+     - -6.1 (shift, FF, one scan input)
+     -
+     - 0 (drc deck)
+     - SIGNOFF FAIL, 27 checks pass, ir and clocks among them
+     - `grid.rst <grid.rst>`_
+   * - R10b
+     - e5ca611 (ECO reads the constraints again after extraction)
+     - final and GDS
+     - +10.8 (extracted)
+     - 0
+     - +5.2
+     - 40 tracks, 56 after repair
+     - 0
+     - 80,663 cells, skew 68.5, 48.7 and 36.0 ps, 0.144 um of trunk on M4
+     - `grid.rst <grid.rst>`_
+   * - SO5b
+     - sign-off's slack check alone on R10b
+     - sign-off (slack)
+     - +15.1
+     - 0
+     - +3.4
+     -
+     -
+     - 42 of 42 items
+     - `grid.rst <grid.rst>`_
+   * - SO6
+     - whole sign-off run on R10b, with --record
+     - sign-off
+     - +15.1
+     - 0
+     - +3.4
+     -
+     - 0 (drc deck)
+     - SIGNOFF PASS, 28 checks
+     - `grid.rst <grid.rst>`_

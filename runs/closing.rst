@@ -62,6 +62,12 @@ R3 is the first clean build with these changes and with the SRAM checks derated 
   FINAL shift hold ff WNS      5.3 ps  TNS        0.0 ps
   FINAL 78160 cells without fill and taps
   SKEW ss core_clk sinks 18453, insertion 248.1 to 304.0 ps, mean 268.5, skew 55.9 ps
+  SKEW ss SRAM clock pins lead the register mean by -7.0 to 8.3 ps
+  [INFO GRT-9010] 39 gcell edges exceed the adjusted capacity by 39 tracks; all have free tracks.
+
+Skew is 44.3 ps at TT and FF. After the repairs of the routing stage the incremental global
+route still left 248 tracks over the adjusted capacity. Detailed routing and the ECO ended with
+no violation, and the rules report stayed clean.
 
 Sign-off run SO3 on R6 (38 minutes, 14.9 GB) ends SIGNOFF OPEN: 26 checks pass, gatesim among
 them (20 of 20), and ir, clocks and electrical fail as listed in ``signoff/pending``. Slack passes
@@ -90,12 +96,6 @@ had nothing left under it:
 
 Run SO4b, the electrical check alone on the same layout with the row removed, passes 13 of 13
 items. So with the committed pending list the whole run would end SIGNOFF OPEN on ir and clocks.
-  SKEW ss SRAM clock pins lead the register mean by -7.0 to 8.3 ps
-  [INFO GRT-9010] 39 gcell edges exceed the adjusted capacity by 39 tracks; all have free tracks.
-
-Skew is 44.3 ps at TT and FF. After the repairs of the routing stage the incremental global
-route still left 248 tracks over the adjusted capacity. Detailed routing and the ECO ended with
-no violation, and the rules report stayed clean.
 
 Sign-off run SO2 on R3
 ----------------------
@@ -209,5 +209,6 @@ ports compared edge by edge with the unmutated design over the ten bench runs an
 While these were worked through, the bench's judgement of a flush taken just after a core reset
 was corrected (1d16530), and case V1 was found: a flush taken in the one ``atb_clk`` cycle in
 which the release of ``core_rst_n`` leaves the ATB side's synchronizer is never answered (12 of
-61 request times in a 0.1 ns scan across the release). It is open in the design review and in
-``signoff/pending``, and no bench run reaches it yet.
+61 request times in a 0.1 ns scan across the release). It was fixed after these runs, with the
+directed bench run ``flush_release`` (ffc3c94, design review case V1), and the layout was built
+again from the new netlist (`grid.rst <grid.rst>`_).
