@@ -97,6 +97,93 @@ if {[info commands hook_clock_repair] ne ""} {
   report_stage_slack eco_clock
 }
 
+# CLOCK BUFFER FLAVOURS
+# Routing slows the tree nets in the crowded middle band by 2 to 7 ps a stage, which leaves
+# the gated packer branches up to 45 ps after the mean arrival and the skew at 68.5 ps (run
+# R10b). A tree buffer has the same layout in every threshold flavour, so swapping it from
+# LVT to SLVT speeds its branch, and to RVT slows it, with no wire moved. Each round takes the
+# latest or the earliest sink, whichever lies further from the mean, and tries the LVT buffers
+# above it from the top down. A swap is kept only where the skew over all sinks falls.
+set skew_aim 50.0
+
+proc clock_sinks {clock} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -cells]] {
+    if {[get_property $pin is_clock]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc extreme_index {values kind} {
+  set best 0
+  set index 0
+  foreach value $values {
+    if {$kind eq "max" ? $value > [lindex $values $best] : $value < [lindex $values $best]} { set best $index }
+    incr index
+  }
+  return $best
+}
+
+proc sink_buffers {pin} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set iterm [$block findITerm [get_full_name $pin]]
+  while 1 {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    lappend buffers [$driver getInst]
+    set iterm [[$driver getInst] findITerm A]
+  }
+  lreverse $buffers
+}
+
+proc even_out_clock_flavours {clock aim} {
+  set sinks [clock_sinks $clock]
+  set tried {}
+  set blocked {}
+  set swaps 0
+  while 1 {
+    set arrivals [lmap pin $sinks { get_property $pin arrival_max_rise }]
+    set earliest [extreme_index $arrivals min]
+    set latest [extreme_index $arrivals max]
+    set skew [expr {[lindex $arrivals $latest] - [lindex $arrivals $earliest]}]
+    if {$skew <= $aim} break
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set sides [expr {[lindex $arrivals $latest] - $mean >= $mean - [lindex $arrivals $earliest] ? {late early} : {early late}}]
+    set kept 0
+    foreach side $sides {
+      if {$side in $blocked} continue
+      set flavour [expr {$side eq "late" ? "SL" : "R"}]
+      set pin [lindex $sinks [expr {$side eq "late" ? $latest : $earliest}]]
+      foreach inst [sink_buffers $pin] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $tried [$inst getName]] || ![regsub {_ASAP7_75t_L$} $master "_ASAP7_75t_$flavour" twin]} continue
+        dict set tried [$inst getName] 1
+        replace_cell [get_cells [$inst getName]] $twin
+        set trial [lmap sink $sinks { get_property $sink arrival_max_rise }]
+        set trial_skew [expr {[tcl::mathfunc::max {*}$trial] - [tcl::mathfunc::min {*}$trial]}]
+        if {$trial_skew < $skew - 0.05} {
+          puts [format "ECO %s %s buffer %s to %s: skew %.1f to %.1f ps" $clock $side [$inst getName] $twin $skew $trial_skew]
+          incr swaps
+          set kept 1
+          break
+        }
+        replace_cell [get_cells [$inst getName]] $master
+      }
+      if {$kept} break
+      lappend blocked $side
+    }
+    if {!$kept} break
+  }
+  puts [format "ECO %s skew %.1f ps after %d buffer swaps" $clock $skew $swaps]
+}
+
+even_out_clock_flavours core_clk $skew_aim
+report_stage_slack eco_flavours
+
 # PORT REGISTER CLOCKS
 # Sign-off holds the registers on port paths within 5% of the period of their clock's mean
 # arrival at these registers, at every corner: 34.5 ps on core_clk. The routed tree can leave
