@@ -21,6 +21,10 @@ define equiv_check
 
 	python3 scripts/drop_ports.py $(2) $(addprefix --port ,$(3)) -o $(EQUIV_DIR)/$(1)/in/trc_top.v
 
+	# The stages name the SRAM without declaring it, so each gets the box's declaration.
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/$(1)/in/st
+	for stage in $(EQUIV_DIR)/$(1)/in/st/*.v; do cat $(EQUIV_DIR)/$(1)/in/ref.v.boxes >> $$stage; done
+
 	sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))|" \
 	  -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(EQUIV_DIR)/$(1)/job.yaml
 

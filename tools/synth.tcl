@@ -43,7 +43,9 @@ set_keep_hierarchy -all -across
 read_rtl -top trc_top {*}$rtl_files
 read_sdc -read_dir [file dirname $sdc_file] -read_dir /opt/signoff $sdc_file
 
-synthesize
+# The stages lead the equivalence checker from the RTL's registers to the netlist's. Without
+# them it found no relation between the registers once the scan flops were in (run R11).
+synthesize -stages $out_dir/stages
 report_results
 report_checks -path_count 5 > $out_dir/checks.rpt
 report_cell_usage > $out_dir/cells.rpt
