@@ -36,14 +36,9 @@ step run-counter make unit-test
 step reset-x make xprop
 step function signoff run signoff/trc.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci-function
 step flow make place THREADS="$threads"
-step equivalence make equiv-synth THREADS="$threads"
 step route make final THREADS="$threads"
 step flow-gate python3 scripts/flow_gate.py
-# The equivalence checker proves the synthesized netlist but ends without an answer on the placed
-# and routed netlists since run R10 (no relation between the registers found within its budget,
-# with or without the reset). Until that is solved, sign-off's own equivalence checks prove the
-# routed netlist here.
-step equivalence-final signoff run signoff/trc.toml --only equiv,rtl -j "$threads" --out build/signoff/ci-equiv
+step equivalence make equiv-final THREADS="$threads"
 step early signoff run signoff/trc.toml --early build/place/trc_top.def -j "$threads" --out build/signoff/ci-early
 step floorplan make checks
 step scan make scan-sim
