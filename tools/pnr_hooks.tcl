@@ -31,3 +31,9 @@ proc hook_placement_seed {} {
 proc hook_route_time_limit {seconds} {
   return [list -droute_time_limit $seconds]
 }
+
+# NETS ROUTED AHEAD OF THE REST
+# Without timing, the first nets keep to the layers of their guides.
+proc hook_first_nets {names} {
+  return [list -first_nets $names -no_timing]
+}
