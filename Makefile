@@ -101,11 +101,21 @@ $(BUILD)/cts/skew.rpt: $(BUILD)/cts/trc_top.odb scripts/skew.tcl
 
 cts: $(BUILD)/cts/skew.rpt
 
+# GLOBAL ROUTING AND REPAIR
+GROUTE_SCRIPTS := flow/setup.tcl flow/groute.tcl flow/rules.tcl $(PNR_HOOKS)
+
+$(BUILD)/route_global/inputs.sha: $(BUILD)/cts/skew.rpt FORCE
+	$(call stamp,$(PNR),$(BUILD)/cts/trc_top.odb $(SDC_ALL) $(GROUTE_SCRIPTS))
+
+$(BUILD)/route_global/trc_top.odb: $(BUILD)/route_global/inputs.sha
+	/usr/bin/time -v $(PNR) flow/groute.tcl > $(@D)/groute.log 2>&1 || (tail -30 $(@D)/groute.log; exit 1)
+	@grep -E '^ROUTE|GRT-9010|GRT-9011' $(@D)/groute.log
+
 # ROUTING
 ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl flow/rules.tcl $(PNR_HOOKS)
 
-$(BUILD)/route/inputs.sha: $(BUILD)/cts/skew.rpt FORCE
-	$(call stamp,$(PNR),$(BUILD)/cts/trc_top.odb $(SDC_ALL) $(ROUTE_SCRIPTS))
+$(BUILD)/route/inputs.sha: $(BUILD)/route_global/trc_top.odb FORCE
+	$(call stamp,$(PNR),$(BUILD)/route_global/trc_top.odb $(SDC_ALL) $(ROUTE_SCRIPTS))
 
 $(BUILD)/route/trc_top.odb: $(BUILD)/route/inputs.sha
 	/usr/bin/time -v $(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; exit 1)
@@ -210,7 +220,7 @@ ci:
 	scripts/ci.sh
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco \
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route_global $(BUILD)/route $(BUILD)/eco \
 	  $(BUILD)/final
 
 include tools/sim.mk

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] rules.tcl]
 
 set clock_tree_built 1
-load_stage cts
+load_stage route_global
 add_shift_mode
 pad_complex_cells
 hold_clock_trunks
@@ -12,33 +12,14 @@ set report_dir $build/route/reports
 file mkdir $report_dir
 
 # GLOBAL ROUTE
-# The reserved M6 and M7 tracks are obstructions already, so their capacity is gone before
-# any adjustment. M2 and M3 carry the pin access under the padded cells and keep more in
-# hand for the detailed router. The block is shallow, so most of its wire runs east to west:
-# at run R2 the horizontal M4 and M6 were 67% and 58% used against 21% and 10% on M5 and
-# M7, and the detailed router closed with no violation. The horizontal layers above M2
-# therefore keep less in hand than the vertical ones.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.05
-set_global_routing_layer_adjustment M7 0.20
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
-
-# REPAIR ON GLOBAL ROUTES
-estimate_parasitics -global_routing
-report_stage_slack route_global
-repair_design
-repair_timing -setup -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-detailed_placement
-check_placement
-
 # The repair adds about 1,500 buffers and resizes about 16,000 cells. Routed again
 # incrementally, the block was left 248 tracks over the adjusted capacity (run R3), against
-# 52 when every net is routed afresh, so the global route is made again from the start.
-global_route -congestion_report_file $report_dir/congestion_repaired.rpt -verbose
+# 52 when every net is routed afresh. In the session of the repair, even a route from the
+# start kept 45 to 56 tracks over, and in a session of its own 27, so the repaired block is
+# routed here in a new session. Nets are routed without regard to their slack, which left
+# 17 tracks over on the same placement (run R11).
+global_routing_adjustments
+global_route -critical_nets_percentage 0 -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_slack route_global
 

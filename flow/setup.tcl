@@ -92,6 +92,22 @@ proc extract_routed {stage} {
   read_spef $::build/$stage/trc_top.spef
 }
 
+# GLOBAL ROUTING CAPACITY
+# The reserved M6 and M7 tracks are obstructions already, so their capacity is gone before
+# any adjustment. M2 and M3 carry the pin access under the padded cells and keep more in
+# hand for the detailed router. The block is shallow, so most of its wire runs east to west:
+# at run R2 the horizontal M4 and M6 were 67% and 58% used against 21% and 10% on M5 and
+# M7, and the detailed router closed with no violation. The horizontal layers above M2
+# therefore keep less in hand than the vertical ones.
+proc global_routing_adjustments {} {
+  set_global_routing_layer_adjustment M2 0.25
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4 0.10
+  set_global_routing_layer_adjustment M5 0.20
+  set_global_routing_layer_adjustment M6 0.05
+  set_global_routing_layer_adjustment M7 0.20
+}
+
 proc save_stage {stage} {
   file mkdir $::build/$stage
   write_db $::build/$stage/trc_top.odb
