@@ -97,6 +97,97 @@ if {[info commands hook_clock_repair] ne ""} {
   report_stage_slack eco_clock
 }
 
+# CLOCK TRUNK LAYERS
+# The detailed router steps a trunk between two M5 tracks on M4 now and then (0.144 um on one
+# net of R10, on three of R11), where the rules allow only via stacks down to pins. Each such
+# net is routed again ahead of the rest, where the hooks offer it, so that it keeps to its M5
+# to M7 guides. A piece below M5 counts where it lies outside every cell that the net reaches,
+# grown by 0.4 um, and runs more than 0.1 um, as in the rules report. The trunks are routed
+# again before the timing repair, which then sees their new delays, and once more after it.
+proc low_trunk_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.4 * $dbu)}]
+  set stub [expr {0.1 * $dbu}]
+  set found {}
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set footprints {}
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]])} {
+        set leaf 1
+        break
+      }
+      set box [$inst getBBox]
+      lappend footprints [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    if {$leaf} continue
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          lappend footprints [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+      }
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M2 M3 M4}} continue
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      if {abs(($x1 - $x0) - ($y1 - $y0)) <= $stub} continue
+      set inside 0
+      foreach footprint $footprints {
+        lassign $footprint fx0 fy0 fx1 fy1
+        if {$x0 >= $fx0 && $y0 >= $fy0 && $x1 <= $fx1 && $y1 <= $fy1} { set inside 1; break }
+      }
+      if {!$inside} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# A net that still steps down is tried again with other random choices of the router. From the
+# third try on it also loses the tree's double-spacing rule: clknet_leaf_1_core_clk kept its
+# jog through four seeds with the rule, and routed on M5 to M7 at once without it (run R11c).
+proc route_low_trunks {route_args} {
+  set rerouted 0
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set low [low_trunk_nets]
+    if {![llength $low]} break
+    set names [lmap net $low { $net getName }]
+    if {$attempt >= 2} {
+      foreach net $low { $net setNonDefaultRule NULL }
+      puts "ECO double-spacing rule taken off: $names"
+    }
+    global_route -start_incremental
+    foreach net $low { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental
+    detailed_route {*}$route_args {*}[run_hook first_nets $names] -or_seed $attempt -verbose 1
+    puts "ECO [llength $names] clock trunks routed again (seed $attempt): $names"
+    puts "ECO detailed route violations: [detailed_route_num_drvs]"
+    incr rerouted [llength $names]
+  }
+  puts "ECO clock trunks below M5: [llength [low_trunk_nets]]"
+  return $rerouted
+}
+
+if {[route_low_trunks $route_args]} {
+  extract_routed eco
+  report_stage_slack eco_trunks
+}
+
 # CLOCK BUFFER FLAVOURS
 # Routing slows the tree nets in the crowded middle band by 2 to 7 ps a stage, which leaves
 # the gated packer branches up to 45 ps after the mean arrival and the skew at 68.5 ps (run
@@ -348,6 +439,8 @@ if {$setup_misses || $hold_misses} {
 } else {
   puts "ECO nothing to repair"
 }
+route_low_trunks $route_args
+
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
