@@ -276,9 +276,10 @@ timing, SO2 the whole sign-off run on it.
    * - R16
      - Skew script over all 18,453 core_clk sinks, SRAM pins included, one corner a session
      - 55.9, 44.3 and 44.3 ps at SS, TT and FF, SRAM lead -7.0 to +8.3 ps at SS (R3). After the
-       V1 fix and the new grid, 68.5, 48.7 and 36.0 ps, SRAM lead -17.3 to +10.7 ps (R10):
-       routing slows the tree nets in the crowded middle band.
-     - lead met, skew missed at SS, open
+       V1 fix and the new grid, 68.5, 48.7 and 36.0 ps (R10): routing slows the tree nets in the
+       crowded middle band. With tree buffers swapped between threshold flavours in the ECO,
+       49.7, 38.1 and 34.9 ps, SRAM lead -11.3 to +22.4 ps at SS (R11d).
+     - met
    * - R17
      - First synthesis and the outline derivation
      - 58,656 cells and 9,655 um2 at SLOTS 6 (S1). The outline is 492.48 x 103.68 um. The

@@ -417,9 +417,11 @@ An early SRAM clock costs setup on write data, address, ``we_in`` and ``ce_in``,
 write path from a repeater register keeps 689.7 - 20.7 - 25 (lead) - 55 (setup) - 90 - 30 (OCV) - 130 (five hold
 cells at SS) = about 340 ps for wire, so it is not critical.
 
-The skew script measured 55.9 ps of skew at SS (44.3 ps at TT and FF) and an SRAM lead of -7.0 to +8.3 ps at SS on
-the routed block of run R3. The lead there was set to 2 ps on estimated wires, because the routed leads spread by
-about 10 ps either way.
+The lead is set to 2 ps on estimated wires, because the routed leads spread by about 10 ps either way. Routing
+slows the tree nets in the crowded middle band, so the ECO evens out the routed tree: a tree buffer above the
+latest sinks is swapped from LVT to SLVT, and one above the earliest to RVT, which changes no wire. The skew
+script measured 49.7 ps of skew at SS (38.1 ps at TT, 34.9 ps at FF) and an SRAM lead of -11.3 to +22.4 ps at SS
+on the routed block of run R11d.
 
 
 Power grid
@@ -538,10 +540,10 @@ Budgets at the first synthesis
      - met with +16.4 ps, ideal clocks (run P3)
    * - SRAM clock lead and core_clk skew
      - at most 25 ps and 60 ps
-     - not built in a landed run
+     - +22.4 ps and 49.7 ps at SS (run R11d)
    * - Static IR drop, block share
      - at most 1%
-     - not measured yet
+     - 0.820% VDD, 0.759% VSS (run IRG2)
    * - SLVT share
      - at most 32%
      - 8.1% (run P3)

@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Figures are at the SS corner, with ideal clocks
 up to placement and extracted wires from R3 on, unless the row says otherwise. Hold is the
 worst hold slack at FF. Area is the placed standard-cell area, without the SRAMs. Stages not
-reached are left empty. ``signoff.csv`` holds the figures of run SO6 for sign-off's record
+reached are left empty. ``signoff.csv`` holds the figures of run SO7 for sign-off's record
 check, written by ``signoff run --record``.
 
 .. list-table::
@@ -361,3 +361,83 @@ check, written by ``signoff run --record``.
      - 0 (drc deck)
      - SIGNOFF PASS, 28 checks
      - `grid.rst <grid.rst>`_
+   * - R10c
+     - 655cc50, R10b's routed block with buffer flavours evened out in the ECO
+     - final
+     - +11.0 (extracted)
+     - 0
+     - +5.3
+     - 40 tracks, 56 after repair
+     - 0
+     - 80,663 cells, skew 50.0, 38.4 and 34.6 ps, 0.144 um of trunk on M4
+     - `targets.rst <targets.rst>`_
+   * - EQ1
+     - 9fe0a61, equivalence checker with the synthesis stages as hints, on R10c
+     - equivalence
+     -
+     -
+     -
+     -
+     -
+     - floorplan netlist 12 s, routed netlist 13 s, both equivalent; one AND2 made OR2: no answer (fails)
+     - `targets.rst <targets.rst>`_
+   * - T2
+     - trial: routability-driven global placement (not kept)
+     - routing
+     - -70.7 (extracted, before the ECO)
+     - -2,672
+     - +4.3
+     - 28 tracks, 56 after repair
+     - 0
+     - 76,513 cells placed
+     - `targets.rst <targets.rst>`_
+   * - R11
+     - 2384a13, global route of the repaired block in a new session without slack weights, trunks routed again after the ECO's repair (not kept)
+     - final
+     - +9.9 (extracted)
+     - 0
+     - +2.7
+     - 40 tracks, 17 after repair
+     - 0
+     - 80,858 cells, skew 51.2, 38.2 and 35.6 ps, rules clean
+     - `targets.rst <targets.rst>`_
+   * - R11b
+     - R11 with the trunks routed again before the repair and after it (not kept)
+     - final
+     - +11.4 (extracted)
+     - 0
+     - +5.1
+     - as R11
+     - 0
+     - skew 49.7 ps at SS, one trunk still below M5
+     - `targets.rst <targets.rst>`_
+   * - R11c
+     - R11b with four router seeds a round (not kept)
+     - final
+     -
+     -
+     -
+     - as R11
+     - 0
+     - the same trunk still below M5
+     - `targets.rst <targets.rst>`_
+   * - R11d
+     - bef959f, R11c with the double-spacing rule taken off from the third try
+     - final and GDS
+     - +16.9 (extracted)
+     - 0
+     - +5.1
+     - 40 tracks, 17 after repair
+     - 0
+     - 80,862 cells, skew 49.7, 38.1 and 34.9 ps, rules clean
+     - `targets.rst <targets.rst>`_
+   * - SO7
+     - whole sign-off run on R11d, with --record
+     - sign-off
+     - +19.9
+     - 0
+     - +2.9
+     -
+     - 0 (drc deck)
+     - SIGNOFF PASS, 28 checks
+     - `targets.rst <targets.rst>`_
