@@ -431,6 +431,16 @@ check, written by ``signoff run --record``.
      - 0
      - 80,862 cells, skew 49.7, 38.1 and 34.9 ps, rules clean
      - `targets.rst <targets.rst>`_
+   * - T3
+     - trial: R11d with the cells around the repair session's hot gcell edges padded one more site (not kept)
+     - routing
+     - -43.0 (extracted, before the ECO)
+     - -553
+     - +14.6 at SS, -12.5 at FF before the ECO
+     - 40 tracks, 26 after repair
+     - 0
+     - 1,071 cells padded
+     - `targets.rst <targets.rst>`_
    * - SO7
      - whole sign-off run on R11d, with --record
      - sign-off

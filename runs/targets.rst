@@ -104,6 +104,11 @@ against a mean of 222 and a most of 472, so the supply grid alone does not expla
 repaired it to +16.9 ps (R11d). The 17 tracks stay listed in ``signoff/pending``; detailed routing ends
 with no violation.
 
+A last trial (T3) padded the 1,071 cells within two gcells of the 56 edges that the repair session's own
+route left over capacity by one more site on each side, and legalized them again before the routing stage.
+The routing stage's global route then ended 26 tracks over instead of 17, and setup at routing fell to
+-43.0 ps, so it was dropped.
+
 Clock trunks: routing the stepped nets again
 --------------------------------------------
 
