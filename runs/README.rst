@@ -436,7 +436,7 @@ check, written by ``signoff run --record``.
      - routing
      - -43.0 (extracted, before the ECO)
      - -553
-     - +14.6 at SS, -12.5 at FF before the ECO
+     - -12.5 (before the ECO)
      - 40 tracks, 26 after repair
      - 0
      - 1,071 cells padded
