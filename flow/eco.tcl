@@ -13,11 +13,13 @@ set report_dir $build/eco/reports
 file mkdir $report_dir
 
 # MARGINS
-# The block's own extraction reads setup about 6 ps worse than sign-off (run R2), and a
-# flat top reads hold inside a block a few ps worse than the block alone. The tree is
-# evened out to 45 ps, since the skew script reads late arrivals with the 5% derate.
+# The block's own extraction reads setup about 6 ps worse than sign-off (run R2), and hold
+# about 2 ps better (5.1 against 2.9 ps in R11d and SO7). A flat top reads hold inside a
+# block a few ps worse than the block alone, so hold keeps 8 ps here, which leaves about
+# 5 ps at sign-off. The tree is evened out to 45 ps, since the skew script reads late
+# arrivals with the 5% derate.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 8
 set max_skew 45
 
 # MISSES ON THE ROUTED BLOCK
