@@ -278,7 +278,7 @@ timing, SO2 the whole sign-off run on it.
      - 55.9, 44.3 and 44.3 ps at SS, TT and FF, SRAM lead -7.0 to +8.3 ps at SS (R3). After the
        V1 fix and the new grid, 68.5, 48.7 and 36.0 ps (R10): routing slows the tree nets in the
        crowded middle band. With tree buffers swapped between threshold flavours in the ECO,
-       49.7, 38.1 and 34.9 ps, SRAM lead -11.3 to +22.4 ps at SS (R11d).
+       49.7, 38.1 and 34.9 ps, SRAM lead -11.3 to +22.4 ps at SS (R11d, R11e).
      - met
    * - R17
      - First synthesis and the outline derivation

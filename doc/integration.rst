@@ -80,7 +80,7 @@ Block, from both ends of every M9 strap to its cells     1%      7 mV
 The block's share is met with sources at both ends of every M9 strap and with every SRAM taken as active at 3 mW
 (60 mW for the 20 macros). The cluster must therefore hold its own drop within 1% up to the north and south ends of
 every M9 strap of every instance. The block's total power at the sustained workload is 184.7 mW at TT by sign-off's
-power check on run R11d (SO7), with each SRAM counted at its Liberty power plus 3 mW.
+power check on run R11e (SO8), with each SRAM counted at its Liberty power plus 3 mW.
 
 
 Timing at the ports
@@ -88,7 +88,7 @@ Timing at the ports
 
 Port budgets are external delays counted from the mean arrival of the clock at the block's registers, not from
 the clock pin. The cluster times its side against the block's mean insertion delay, which the Liberty views carry
-(on run R11d, 398 ps at SS, 293 ps at TT and 234 ps at FF over all core_clk sinks, from the skew report). Setup uncertainty is 3% of the period and hold uncertainty 8 ps.
+(on run R11e, 398 ps at SS, 293 ps at TT and 234 ps at FF over all core_clk sinks, from the skew report). Setup uncertainty is 3% of the period and hold uncertainty 8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -173,25 +173,25 @@ the README), so they are for early integration only.
      - State
    * - GDS
      - Merged layout of the routed block (``trc_top.gds``)
-     - built (R11d)
+     - built (R11e)
    * - LEF abstract
      - Outline, pins, obstructions, with the 324 reserved M6 and 1,539 reserved M7 tracks cut open and checked
        against the routed DEF (``trc_top.lef``)
-     - built (R11d)
+     - built (R11e)
    * - Liberty
      - Timing models at SS, TT and FF for all three clocks, written without input drivers so that the cluster
        counts its own (``trc_top_ss.lib`` and so on)
-     - built (R11d)
+     - built (R11e)
    * - Netlist
      - Routed gate-level Verilog (``trc_top.v``)
-     - built (R11d)
+     - built (R11e)
    * - SPEF
      - Extracted parasitics of the routed block, one file a corner from the kit's single RC set
-     - built (R11d)
+     - built (R11e)
    * - SDC
      - Functional constraints as written by the timer, without ``set_driving_cell``
        (``trc_top.sdc``); the shift constraints are ``constraints/trc_shift.sdc``
-     - built (R11d)
+     - built (R11e)
    * - Rule scripts
      - ``flow/rules.tcl``, which makes the manufacturability rules (padding, reserved tracks, clock layers) from
        the kit
@@ -201,7 +201,6 @@ Notes for the cluster:
 
 - The timing models leave out exceptions given with ``-through`` or ``-to``. Two such exceptions bound the
   ``scan_out`` ports, so the scan output arcs may be tighter than the block needs.
-- Timed without drivers, the worst hold is +7.8, +7.0 and -3.3 ps at SS, TT and FF (run R11d). The FF figure is
-  on ``retire_data`` inputs into the capture flops of lane 3, whose hold depends on the cluster's own driver. The
-  models' hold arcs let the cluster time it; with the specified ``BUFx4`` driver, sign-off's hold check passes.
+- Timed without drivers, the worst hold is +13.8, +11.6 and +3.6 ps at SS, TT and FF (run R11e). Port hold
+  depends on the cluster's own drivers, which the models' hold arcs let it time.
 - The abstract's obstruction reaches 0.023 um past the die at the north and south edges.

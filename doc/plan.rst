@@ -421,7 +421,7 @@ The lead is set to 2 ps on estimated wires, because the routed leads spread by a
 slows the tree nets in the crowded middle band, so the ECO evens out the routed tree: a tree buffer above the
 latest sinks is swapped from LVT to SLVT, and one above the earliest to RVT, which changes no wire. The skew
 script measured 49.7 ps of skew at SS (38.1 ps at TT, 34.9 ps at FF) and an SRAM lead of -11.3 to +22.4 ps at SS
-on the routed block of run R11d.
+on the routed blocks of runs R11d and R11e.
 
 
 Power grid
@@ -540,7 +540,7 @@ Budgets at the first synthesis
      - met with +16.4 ps, ideal clocks (run P3)
    * - SRAM clock lead and core_clk skew
      - at most 25 ps and 60 ps
-     - +22.4 ps and 49.7 ps at SS (run R11d)
+     - +22.4 ps and 49.7 ps at SS (run R11e)
    * - Static IR drop, block share
      - at most 1%
      - 0.820% VDD, 0.759% VSS (run IRG2)

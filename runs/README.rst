@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Figures are at the SS corner, with ideal clocks
 up to placement and extracted wires from R3 on, unless the row says otherwise. Hold is the
 worst hold slack at FF. Area is the placed standard-cell area, without the SRAMs. Stages not
-reached are left empty. ``signoff.csv`` holds the figures of run SO7 for sign-off's record
+reached are left empty. ``signoff.csv`` holds the figures of run SO8 for sign-off's record
 check, written by ``signoff run --record``.
 
 .. list-table::
@@ -447,6 +447,26 @@ check, written by ``signoff run --record``.
      - +19.9
      - 0
      - +2.9
+     -
+     - 0 (drc deck)
+     - SIGNOFF PASS, 28 checks
+     - `targets.rst <targets.rst>`_
+   * - R11e
+     - 2612306, R11d with 8 ps of hold kept in the ECO instead of 5
+     - final and GDS
+     - +16.2 (extracted)
+     - 0
+     - +8.0
+     - 40 tracks, 17 after repair
+     - 0
+     - 81,208 cells, skew 49.7, 38.1 and 34.9 ps, rules clean
+     - `targets.rst <targets.rst>`_
+   * - SO8
+     - whole sign-off run on R11e, with --record
+     - sign-off
+     - +20.7
+     - 0
+     - +5.8
      -
      - 0 (drc deck)
      - SIGNOFF PASS, 28 checks

@@ -198,3 +198,19 @@ because global routing ends 17 tracks over its adjusted capacity (``signoff/pend
 The hand-off views were written from R11d (``make views``). Timed without input drivers, the FF model's
 session reads -3.3 ps of hold on ``retire_data`` inputs into lane 3's capture flops; with the specified
 ``BUFx4`` driver, sign-off's hold check passes (SO7), and the model carries the hold arc for the cluster.
+
+Hold margin: R11e and SO8
+-------------------------
+
+Sign-off read hold 2.2 ps below the block's own extraction (+2.9 ps in SO7 against +5.1 in R11d), and a flat
+top reads hold inside a block a few ps worse again. The ECO now keeps 8 ps of hold instead of 5 (2612306, run
+R11e). That took 346 more hold cells (81,208 in all) and left setup at +16.2 ps and hold at +8.0 ps in the
+flow. Skew, trunks and global routing came out as in R11d, and the equivalence checker proves the routed
+netlist (19 s). Timed without input drivers, the hand-off views now read hold of +13.8, +11.6 and +3.6 ps at
+SS, TT and FF, where R11d's FF view read -3.3 ps on ``retire_data`` inputs into lane 3's capture flops.
+
+SO8 is the whole sign-off run on R11e (52 minutes with ``--record``, at ``-j 8`` while CI ran on a
+clean clone beside it). It ends SIGNOFF PASS with 28 checks: setup slack +20.7 ps, hold slack +5.8 ps,
+184.7 mW, 13,445 um2 of cells, and 0.82% of drop on VDD and 0.76% on VSS. Its figures replace SO7's in
+``signoff.csv``. CI on a clean clone of 2612306 passed 13 of 13 steps in about 30 minutes and rebuilt R11e's
+figures exactly.
