@@ -109,7 +109,7 @@ $(BUILD)/route_global/inputs.sha: $(BUILD)/cts/skew.rpt FORCE
 
 $(BUILD)/route_global/trc_top.odb: $(BUILD)/route_global/inputs.sha
 	/usr/bin/time -v $(PNR) flow/groute.tcl > $(@D)/groute.log 2>&1 || (tail -30 $(@D)/groute.log; exit 1)
-	@grep -E '^ROUTE|GRT-9010|GRT-9011' $(@D)/groute.log
+	@grep -E '^ROUTE|$(PNR_ROUTE_SUMMARY)' $(@D)/groute.log
 
 # ROUTING
 ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl flow/rules.tcl $(PNR_HOOKS)
@@ -119,7 +119,7 @@ $(BUILD)/route/inputs.sha: $(BUILD)/route_global/trc_top.odb FORCE
 
 $(BUILD)/route/trc_top.odb: $(BUILD)/route/inputs.sha
 	/usr/bin/time -v $(PNR) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -30 $(@D)/route.log; exit 1)
-	@grep -E '^ROUTE|GRT-9010|GRT-9011' $(@D)/route.log
+	@grep -E '^ROUTE|$(PNR_ROUTE_SUMMARY)' $(@D)/route.log
 
 route: $(BUILD)/route/trc_top.odb
 

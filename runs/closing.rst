@@ -63,9 +63,9 @@ R3 is the first clean build with these changes and with the SRAM checks derated 
   FINAL 78160 cells without fill and taps
   SKEW ss core_clk sinks 18453, insertion 248.1 to 304.0 ps, mean 268.5, skew 55.9 ps
   SKEW ss SRAM clock pins lead the register mean by -7.0 to 8.3 ps
-  [INFO GRT-9010] 39 gcell edges exceed the adjusted capacity by 39 tracks; all have free tracks.
 
-Skew is 44.3 ps at TT and FF. After the repairs of the routing stage the incremental global
+Skew is 44.3 ps at TT and FF. The first global route left 39 gcell edges one track over the adjusted
+capacity, each with free tracks. After the repairs of the routing stage the incremental global
 route still left 248 tracks over the adjusted capacity. Detailed routing and the ECO ended with
 no violation, and the rules report stayed clean.
 

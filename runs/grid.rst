@@ -131,7 +131,6 @@ time from an empty folder, it gave the same SPEF byte for byte. From the flow's 
   SKEW ss SRAM clock pins lead the register mean by -17.3 to 10.7 ps
   FAIL clock trunks: 995 nets, 0.144 um of wire below M5 outside via stacks to pins
     clknet_4_3_0_core_clk M4 0.144 um
-  [INFO GRT-9010] 56 gcell edges exceed the adjusted capacity by 56 tracks; all have free tracks.
 
 .. list-table::
    :header-rows: 1

@@ -56,15 +56,9 @@ one with the flops swapped for their scan twins and taps added, already ended IN
 (no relation between the registers found), while one swapped flop alone still proved. Synthesis can write
 its inner stages for the checker (``synthesize -stages``). Given them as hints, with the SRAM box declared
 in each stage file, the checker proved the floorplan's netlist in 12 s and R10c's routed netlist in 13 s
-(run EQ1):
-
-::
-
-  Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free (not paired one to one), assuming
-  inputs held at constants: scan_en=0; ... boxes, compared at their pins alone: 20; instances dropped:
-  0 in the golden, 800236 in the candidate
-
-The 800,236 dropped instances are the fill and tap cells (the netlist holds exactly that many). The
+(run EQ1). It proves them with the registers matched by behaviour, ``scan_en`` held at 0, the 20 SRAMs
+compared at their pins, and 800,236 instances of the routed netlist left out, which are exactly its fill
+and tap cells. The checker's own verdict line is kept with the tool notes in ``tools/README.rst``. The
 synthesized netlist is the same byte for byte with the stages written. On a copy of the routed netlist with
 one AND2 cell turned into an OR2, the check ended INCONCLUSIVE (exit 2) after 9.5 minutes, which the make
 target counts as a failure. CI again runs the checker on the routed netlist (``make equiv-final``).
@@ -114,7 +108,7 @@ Clock trunks: routing the stepped nets again
 
 R11 had three trunks with an M4 step between M5 tracks (``clknet_leaf_1_core_clk`` and two nets behind
 record-queue gates), 0.432 um together. The detailed router keeps the trunks' M5 to M7 range as far as it
-can (DRT-9860 names the nets it could not hold). The ECO now finds such pieces as the rules report counts
+can, and names the nets that it could not hold. The ECO now finds such pieces as the rules report counts
 them, destroys those nets' wires and routes them ahead of the rest without timing, so that they keep to
 their guides' layers, before the timing repair and again after it:
 
