@@ -197,12 +197,30 @@ $(BUILD)/place/trc_top.png: $(BUILD)/place/trc_top.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/trc_top.def PICTURE_PNG=$@ \
 	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1 || (tail $(BUILD)/place/picture.log; exit 1)
 
-# The README's picture, doc/layout.png, is a copy of the routed block's.
-$(BUILD)/final/layout.png: $(BUILD)/final/trc_top.odb scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/trc_top.def PICTURE_PNG=$@ \
-	  openroad -no_init -exit scripts/picture.tcl > $(BUILD)/final/picture.log 2>&1 || (tail $(BUILD)/final/picture.log; exit 1)
+# The README's picture, doc/layout.png, is a copy of the routed block's, with the cells
+# coloured by unit. The clock picture shows the core_clk tree on the routed block, and the
+# congestion map the edges over capacity of a stage's global route (CONGESTION_STAGE=route
+# for the route stage's).
+CONGESTION_STAGE ?= route_global
+PICTURES := $(BUILD)/final/layout.png $(BUILD)/final/clock.png $(BUILD)/$(CONGESTION_STAGE)/congestion.png
 
-picture: $(BUILD)/place/trc_top.png $(BUILD)/final/layout.png
+$(BUILD)/final/layout.png: $(BUILD)/final/trc_top.odb scripts/layout_pictures.py
+	python3 scripts/layout_pictures.py units $(BUILD)/final/trc_top.def $@ > $(@D)/layout_picture.log 2>&1 \
+	  || (tail $(@D)/layout_picture.log; exit 1)
+	@grep '^PICTURE' $(@D)/layout_picture.log
+
+$(BUILD)/final/clock.png: $(BUILD)/final/trc_top.odb scripts/layout_pictures.py
+	python3 scripts/layout_pictures.py clock $(BUILD)/final/trc_top.def $@ > $(@D)/clock_picture.log 2>&1 \
+	  || (tail $(@D)/clock_picture.log; exit 1)
+	@grep '^PICTURE' $(@D)/clock_picture.log
+
+$(BUILD)/$(CONGESTION_STAGE)/congestion.png: $(BUILD)/$(CONGESTION_STAGE)/trc_top.odb scripts/layout_pictures.py
+	python3 scripts/layout_pictures.py congestion $(BUILD)/$(CONGESTION_STAGE)/trc_top.def \
+	  $(BUILD)/$(CONGESTION_STAGE)/reports/congestion.rpt $@ > $(@D)/congestion_picture.log 2>&1 \
+	  || (tail $(@D)/congestion_picture.log; exit 1)
+	@grep '^PICTURE' $(@D)/congestion_picture.log
+
+picture: $(BUILD)/place/trc_top.png $(PICTURES)
 
 checks: $(BUILD)/place/trc_top.odb
 	python3 scripts/density.py $(BUILD)/place/trc_top.def --limit 60
