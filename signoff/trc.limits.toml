@@ -81,3 +81,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_records_per_cycle"
 min = 1.0
+
+# Outline at the starting utilization of 55%: 49,135 um2 from the frozen netlist (cells with
+# scan flops, padding and the SRAM hold allowance, plus the twenty SRAMs), rounded up to the
+# 8.64 um reserved-track tile (475.20 x 103.68 um, 4.58:1)
+[[goal]]
+figure = "die_area_um2"
+max = 49300.0
