@@ -82,8 +82,8 @@ foreach pin [get_pins -of_objects [all_registers -cells]] {
   }
 }
 line [format "SKEW %s worst register clock slew %.1f ps at %s" $corner $worst_slew $worst_pin]
-if {$corner eq "tt" && $worst_slew > $slew_limit} {
-  line [format "SKEW FAIL tt clock slew %.1f ps, limit %.1f" $worst_slew $slew_limit]
+if {$worst_slew > $slew_limit} {
+  line [format "SKEW FAIL %s clock slew %.1f ps at %s, limit %.1f" $corner $worst_slew $worst_pin $slew_limit]
   incr failures
 }
 close $report
