@@ -170,23 +170,30 @@ rules: $(BUILD)/final/rules.rpt
 gds: $(BUILD)/final/trc_top.gds
 
 # HAND-OFF VIEWS
-# Each corner's views come from a session of their own. The abstract is written with every
-# layer closed, and its reserved tracks are then cut open and checked against the routed DEF.
+# Each mode and corner gets a timing model from a session of its own. The functional sessions
+# run first, because each shift session reads the SPEF that its corner's functional one wrote.
+# The abstract is written with every layer closed, and its reserved tracks are then cut open
+# and checked against the routed DEF.
+VIEWS_DB ?= $(BUILD)/final/trc_top.odb
+VIEWS_DEF ?= $(BUILD)/final/trc_top.def
+VIEWS_GDS ?= $(BUILD)/final/trc_top.gds
+VIEWS_MODELS := func_ss func_tt func_ff shift_ss shift_ff
 VIEWS_SCRIPTS := flow/setup.tcl flow/views.tcl flow/rules.tcl scripts/lef_reserved_tracks.py \
   scripts/lef_reserved_check.py
+export VIEWS_DB
 
-$(BUILD)/views/inputs.sha: $(BUILD)/final/trc_top.odb FORCE
-	$(call stamp,$(PNR),$(BUILD)/final/trc_top.odb $(BUILD)/final/trc_top.def $(SDC_ALL) $(VIEWS_SCRIPTS))
+$(BUILD)/views/inputs.sha: $(VIEWS_DB) FORCE
+	$(call stamp,$(PNR),$(VIEWS_DB) $(VIEWS_DEF) $(SDC_ALL) $(VIEWS_SCRIPTS))
 
-$(BUILD)/views/reserved.rpt: $(BUILD)/views/inputs.sha $(BUILD)/final/trc_top.gds
-	@for corner in $(CORNERS_ALL); do \
-	  CORNERS=$$corner /usr/bin/time -v $(PNR) flow/views.tcl > $(@D)/views_$$corner.log 2>&1; \
-	  status=$$?; grep '^VIEWS' $(@D)/views_$$corner.log; \
-	  [ $$status -eq 0 ] || { sed '/^\t/d' $(@D)/views_$$corner.log | tail -15; exit 1; }; \
+$(BUILD)/views/reserved.rpt: $(BUILD)/views/inputs.sha $(VIEWS_GDS)
+	@for model in $(VIEWS_MODELS); do \
+	  CORNERS=$${model#*_} VIEWS_MODE=$${model%_*} /usr/bin/time -v $(PNR) flow/views.tcl > $(@D)/views_$$model.log 2>&1; \
+	  status=$$?; grep '^VIEWS' $(@D)/views_$$model.log; \
+	  [ $$status -eq 0 ] || { sed '/^\t/d' $(@D)/views_$$model.log | tail -15; exit 1; }; \
 	done
-	cp $(BUILD)/final/trc_top.gds $(@D)/trc_top.gds
-	python3 scripts/lef_reserved_tracks.py $(@D)/trc_top_uncut.lef $(BUILD)/final/trc_top.def -o $(@D)/trc_top.lef
-	python3 scripts/lef_reserved_check.py $(@D)/trc_top.lef $(BUILD)/final/trc_top.def > $@.new || (cat $@.new; rm $@.new; exit 1)
+	cp $(VIEWS_GDS) $(@D)/trc_top.gds
+	python3 scripts/lef_reserved_tracks.py $(@D)/trc_top_uncut.lef $(VIEWS_DEF) -o $(@D)/trc_top.lef
+	python3 scripts/lef_reserved_check.py $(@D)/trc_top.lef $(VIEWS_DEF) > $@.new || (cat $@.new; rm $@.new; exit 1)
 	@mv $@.new $@
 	@cat $@
 

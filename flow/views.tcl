@@ -7,6 +7,12 @@ if {[llength $corners] != 1} {
   exit 1
 }
 set corner [lindex $corners 0]
+set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "func"}]
+set sdc_files [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
+if {![dict exists $sdc_files $mode]} {
+  puts "VIEWS FAIL unknown mode '$mode'"
+  exit 1
+}
 set views $build/views
 file mkdir $views
 
@@ -14,20 +20,27 @@ file mkdir $views
 # a driving cell that the top would count again.
 set timing_view 1
 set clock_tree_built 1
-load_stage final
+read_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "$build/final/trc_top.odb"}]
+set_mode $mode
+read_sdc [dict get $sdc_files $mode]
+set_parasitics
 
 # CONSTRAINTS, NETLIST AND ABSTRACT
-# These are the same at every corner, so the slow session writes them. Extraction drops the
-# router's patches, so they are written ahead of it.
+# Each mode's slow session writes its constraints. The netlist and abstract are the same at
+# every corner, so the slow functional session writes them. Extraction drops the router's
+# patches, so they are written ahead of it.
 if {$corner eq "ss"} {
-  write_sdc $views/trc_top.sdc
-  set handle [open $views/trc_top.sdc]
+  set constraints $views/trc_top[expr {$mode eq "func" ? "" : "_$mode"}].sdc
+  write_sdc $constraints
+  set handle [open $constraints]
   set drivers [regexp -line {^\s*set_driving_cell} [read $handle]]
   close $handle
   if {$drivers} {
-    puts "VIEWS FAIL $views/trc_top.sdc sets a driving cell"
+    puts "VIEWS FAIL $constraints sets a driving cell"
     exit 1
   }
+}
+if {$corner eq "ss" && $mode eq "func"} {
   write_verilog $views/trc_top.v
 
   # Every layer is closed over the die. The reserved M6 and M7 tracks are cut open afterwards
@@ -36,11 +49,22 @@ if {$corner eq "ss"} {
 }
 
 # PARASITICS
-# The kit's rules hold one RC model, so every corner's SPEF is the same extraction.
-extract_routed views
-file rename -force $views/trc_top.spef $views/trc_top_$corner.spef
+# The kit's rules hold one RC model, so every corner's SPEF is the same extraction. The shift
+# session of a corner reads the SPEF that its functional session wrote.
+if {$mode eq "func"} {
+  extract_routed views
+  file rename -force $views/trc_top.spef $views/trc_top_$corner.spef
+} else {
+  if {![file exists $views/trc_top_$corner.spef]} {
+    puts "VIEWS FAIL no $views/trc_top_$corner.spef from the functional session"
+    exit 1
+  }
+  read_spef $views/trc_top_$corner.spef
+}
 report_parasitic_annotation
 
 # TIMING MODEL
-write_timing_model -scene $corner -library_name trc_top_$corner -cell_name trc_top $views/trc_top_$corner.lib
-puts [format "VIEWS %s without input drivers: setup WNS %.1f ps, hold WNS %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+set name trc_top_${mode}_$corner
+write_timing_model -scene $corner -library_name $name -cell_name trc_top $views/$name.lib
+puts [format "VIEWS %s %s without input drivers: setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner \
+  [worst_slack -max] [worst_slack -min]]
