@@ -14,7 +14,8 @@ export THREADS BUILD FLOW_HOME SDC_FUNC SDC_SHIFT
 export PYTHONDONTWRITEBYTECODE := 1
 export NETLIST := $(BUILD)/synth/trc_top.v
 
-.PHONY: all synth floorplan place cts route eco final gds views rules picture checks signoff ci clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco final gds views views-commit rules picture checks signoff ci \
+  clean-flow FORCE
 all: place
 
 # STAGE STAMPS
@@ -179,7 +180,7 @@ VIEWS_DEF ?= $(BUILD)/final/trc_top.def
 VIEWS_GDS ?= $(BUILD)/final/trc_top.gds
 VIEWS_MODELS := func_ss func_tt func_ff shift_ss shift_ff
 VIEWS_SCRIPTS := flow/setup.tcl flow/views.tcl flow/rules.tcl scripts/lef_reserved_tracks.py \
-  scripts/lef_reserved_check.py
+  scripts/lef_reserved_check.py scripts/views_header.py
 export VIEWS_DB
 
 $(BUILD)/views/inputs.sha: $(VIEWS_DB) FORCE
@@ -194,10 +195,23 @@ $(BUILD)/views/reserved.rpt: $(BUILD)/views/inputs.sha $(VIEWS_GDS)
 	cp $(VIEWS_GDS) $(@D)/trc_top.gds
 	python3 scripts/lef_reserved_tracks.py $(@D)/trc_top_uncut.lef $(VIEWS_DEF) -o $(@D)/trc_top.lef
 	python3 scripts/lef_reserved_check.py $(@D)/trc_top.lef $(VIEWS_DEF) > $@.new || (cat $@.new; rm $@.new; exit 1)
+	python3 scripts/views_header.py --out $(@D)/committed --made-by 'make views (flow/views.tcl)' \
+	  $(foreach model,$(VIEWS_MODELS),$(@D)/trc_top_$(model).lib)
+	python3 scripts/views_header.py --out $(@D)/committed \
+	  --made-by 'make views (flow/views.tcl, reserved tracks cut by scripts/lef_reserved_tracks.py)' $(@D)/trc_top.lef
 	@mv $@.new $@
 	@cat $@
 
 views: $(BUILD)/views/reserved.rpt
+
+# COMMITTED VIEWS
+# The abstract and the timing models are kept in views/ for the cluster, with a header in place
+# of the generator's own line. Sign-off's rebuilt check compares them with the rebuilt ones.
+VIEWS_COMMITTED := trc_top.lef $(foreach model,$(VIEWS_MODELS),trc_top_$(model).lib)
+
+views-commit: $(BUILD)/views/reserved.rpt
+	@mkdir -p views
+	cp $(addprefix $(BUILD)/views/committed/,$(VIEWS_COMMITTED)) views/
 
 # PICTURE AND CHECKS
 $(BUILD)/place/trc_top.png: $(BUILD)/place/trc_top.odb scripts/picture.tcl
