@@ -14,7 +14,7 @@ export THREADS BUILD FLOW_HOME SDC_FUNC SDC_SHIFT
 export PYTHONDONTWRITEBYTECODE := 1
 export NETLIST := $(BUILD)/synth/trc_top.v
 
-.PHONY: all synth floorplan place cts route eco final gds views views-commit rules picture checks signoff ci \
+.PHONY: all synth floorplan place cts route eco final gds views views-commit views-check rules picture checks signoff ci \
   clean-flow FORCE
 all: place
 
@@ -213,6 +213,32 @@ views-commit: $(BUILD)/views/reserved.rpt
 	@mkdir -p views
 	cp $(addprefix $(BUILD)/views/committed/,$(VIEWS_COMMITTED)) views/
 
+# VIEWS CHECK
+# Every port's setup and hold slack from each timing model, as the only cell of a top with the
+# same SDC, against the routed block's at the same mode and corner. Then the abstract's pins,
+# size and origin against the netlist, the routed DEF and the GDS.
+VIEWS_CHECK := $(BUILD)/views/check
+
+views-check: $(BUILD)/views/reserved.rpt scripts/liberty_slack_check.py scripts/lef_pin_check.py flow/port_slack.tcl
+	@mkdir -p $(VIEWS_CHECK); failed=0; \
+	for model in $(VIEWS_MODELS); do \
+	  mode=$${model%_*}; corner=$${model#*_}; \
+	  CORNERS=$$corner VIEWS_MODE=$$mode PORT_SLACK_FROM=block VIEWS_SPEF=$(BUILD)/views/trc_top_$$corner.spef \
+	    PORT_SLACK_OUT=$(VIEWS_CHECK)/block_$$model.txt $(PNR) flow/port_slack.tcl > $(VIEWS_CHECK)/block_$$model.log 2>&1 \
+	    || { tail -5 $(VIEWS_CHECK)/block_$$model.log; failed=1; continue; }; \
+	  CORNERS=$$corner VIEWS_MODE=$$mode PORT_SLACK_FROM=model VIEWS_LEF=$(BUILD)/views/committed/trc_top.lef \
+	    VIEWS_LIB=$(BUILD)/views/committed/trc_top_$$model.lib PORT_SLACK_OUT=$(VIEWS_CHECK)/model_$$model.txt \
+	    $(PNR) flow/port_slack.tcl > $(VIEWS_CHECK)/model_$$model.log 2>&1 \
+	    || { tail -5 $(VIEWS_CHECK)/model_$$model.log; failed=1; continue; }; \
+	  python3 scripts/liberty_slack_check.py $(VIEWS_CHECK)/block_$$model.txt $(VIEWS_CHECK)/model_$$model.txt \
+	    --label "$$mode $$corner" $(addprefix --sdc ,$(SDC_ALL)) > $(VIEWS_CHECK)/liberty_$$model.rpt; \
+	  [ $$? -eq 0 ] || failed=1; cat $(VIEWS_CHECK)/liberty_$$model.rpt; \
+	done; \
+	python3 scripts/lef_pin_check.py $(BUILD)/views/committed/trc_top.lef $(BUILD)/views/trc_top.v $(VIEWS_DEF) \
+	  $(BUILD)/views/trc_top.gds > $(VIEWS_CHECK)/lef_pins.rpt; \
+	[ $$? -eq 0 ] || failed=1; cat $(VIEWS_CHECK)/lef_pins.rpt; \
+	[ $$failed -eq 0 ] || { echo "VIEWS CHECK FAIL"; exit 1; }; echo "VIEWS CHECK PASS"
+
 # PICTURE AND CHECKS
 $(BUILD)/place/trc_top.png: $(BUILD)/place/trc_top.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/trc_top.def PICTURE_PNG=$@ \
@@ -232,7 +258,7 @@ checks: $(BUILD)/place/trc_top.odb
 # SIGN-OFF
 # Rebuilds the block to GDS and the views, runs the project's own checks, then the whole
 # sign-off run. Each step stops the target on a failure; sign-off's verdict is its last line.
-signoff: gds views checks
+signoff: gds views views-check checks
 	$(MAKE) xprop scan-sim vt ir-sources-check
 	signoff run signoff/trc.toml --out $(BUILD)/signoff/trc
 
