@@ -160,9 +160,11 @@ The frame format and the register map are in the interface specification.
 Hand-off views
 ==============
 
-``make views`` builds the views below into ``build/views`` from the final database, each
-corner's timing in a session of its own. They come from run R7, which is not signed off (see
-the README), so they are for early integration only.
+``make views`` builds the views below into ``build/views`` from the routed block of run R11e. Each timing
+model comes from a session with one mode and one corner loaded. The abstract and the five timing models are
+also committed in ``views/``, each headed by the make target and script that wrote it. ``make views-commit``
+copies rebuilt ones there, and sign-off's rebuilt check fails while a committed view differs from the rebuilt
+one.
 
 .. list-table::
    :header-rows: 1
@@ -177,11 +179,15 @@ the README), so they are for early integration only.
    * - LEF abstract
      - Outline, pins, obstructions, with the 324 reserved M6 and 1,539 reserved M7 tracks cut open and checked
        against the routed DEF (``trc_top.lef``)
-     - built (R11e)
-   * - Liberty
-     - Timing models at SS, TT and FF for all three clocks, written without input drivers so that the cluster
-       counts its own (``trc_top_ss.lib`` and so on)
-     - built (R11e)
+     - built and committed (R11e)
+   * - Liberty, functional mode
+     - Timing models at SS, TT and FF (``trc_top_func_ss.lib``, ``trc_top_func_tt.lib``,
+       ``trc_top_func_ff.lib``)
+     - built and committed (R11e)
+   * - Liberty, scan shift
+     - Timing models at SS and FF with the shift constraints (``trc_top_shift_ss.lib``,
+       ``trc_top_shift_ff.lib``)
+     - built and committed (R11e)
    * - Netlist
      - Routed gate-level Verilog (``trc_top.v``)
      - built (R11e)
@@ -189,18 +195,84 @@ the README), so they are for early integration only.
      - Extracted parasitics of the routed block, one file a corner from the kit's single RC set
      - built (R11e)
    * - SDC
-     - Functional constraints as written by the timer, without ``set_driving_cell``
-       (``trc_top.sdc``); the shift constraints are ``constraints/trc_shift.sdc``
+     - Both modes' constraints as written by the timer, without ``set_driving_cell`` (``trc_top.sdc`` and
+       ``trc_top_shift.sdc``)
      - built (R11e)
    * - Rule scripts
      - ``flow/rules.tcl``, which makes the manufacturability rules (padding, reserved tracks, clock layers) from
        the kit
      - in the repository
 
+Timing models
+-------------
+
+Every model is one cell ``trc_top`` with all 714 signal pins and the supply pins ``VDD`` and ``VSS``. The
+models are written without input drivers, so that the cluster counts its own. They contain:
+
+- the three clock pins ``core_clk``, ``atb_clk`` and ``ring_clk``, each with its minimum period, minimum
+  pulse width and clock tree delay (the shift models time the same three pins at 10 ns);
+- a setup arc on 455 inputs, and a hold arc on 436 inputs in the functional mode and on the 16 ``scan_in``
+  inputs in shift, where the functional inputs have no hold relation;
+- a clock-to-output arc on 163 outputs;
+- the capacitance of every pin.
+
+The 88 reserved ``retire_data`` bits and ``scan_en`` have no arc, nor has ``atb_bytes``, which is tied to 15.
+Every arc is on the rising edge. The clock tree delay that the models give at zero input slew is:
+
+=========  ================  ================  ================
+Corner     core_clk (ps)     atb_clk (ps)      ring_clk (ps)
+=========  ================  ================  ================
+SS         322.2 to 387.3    272.0 to 334.8    308.8 to 329.1
+TT         239.6 to 289.0    202.1 to 259.8    233.5 to 253.4
+FF         192.9 to 234.3    161.0 to 218.1    190.4 to 209.9
+=========  ================  ================  ================
+
+These are the model's own figures, not the spread over every sink. At SS the routed tree reaches the
+core_clk registers from 306.1 to 406.6 ps.
+
+Views check
+-----------
+
+``make views-check`` (part of ``make signoff``) times each model as the only cell of a small top, with the
+same SDC and no input drivers, and compares every port's setup and hold slack with that of the routed block,
+flat with its SPEF, at the same mode and corner. A difference over 1% of the port's clock period fails. A port
+that is bounded by ``set_max_delay`` alone is held to 1% of the fastest clock of the mode. The same target
+checks that the abstract, the routed netlist, the routed DEF and the GDS have the same pins, that every pin
+shape of the abstract is a pin shape of the DEF and of the GDS on the same layer, and that the outline and
+origin agree. It takes under a minute.
+
+Two differences between a model and the flat block are taken out before the comparison:
+
+- Port budgets count from a register of the block near the mean clock arrival, which the top cannot name. The
+  model's slack is therefore moved by that register's arrival (281.6 to 382.0 ps at SS). The cluster must add
+  the block's own insertion delay to its budgets in the same way.
+- Bounds that ignore clock latency (the resets and scan ports in the functional mode, the functional ports in
+  shift) see no latency in the block, while the model's arc counts the insertion delay to the register. The
+  model's slack is moved by that register's arrival, up to 388.1 ps at SS. At the top, such a bound
+  read against the models is that much too optimistic.
+
+On run R11e every model passed:
+
+=============  ==========  ===================  =========================  ======================
+Mode, corner   Checks      Worst difference     Port                       Share of the period
+=============  ==========  ===================  =========================  ======================
+func SS        1,201       -1.48 ps             ``atb_data[118]`` hold     0.12% of atb_clk
+func TT        1,201       -1.11 ps             ``atb_data[127]`` hold     0.09% of atb_clk
+func FF        1,201       -0.77 ps             ``atb_data[70]`` hold      0.06% of atb_clk
+shift SS       650         -1.44 ps             ``ring_out_valid`` setup   0.01% of 10 ns
+shift FF       650         -9.65 ps             ``atb_ready`` setup        0.10% of 10 ns
+=============  ==========  ===================  =========================  ======================
+
+The abstract passed all nine pin and outline checks, with 878 pin shapes on the same boxes in the LEF, the DEF
+and the GDS.
+
 Notes for the cluster:
 
 - The timing models leave out exceptions given with ``-through`` or ``-to``. Two such exceptions bound the
-  ``scan_out`` ports, so the scan output arcs may be tighter than the block needs.
-- Timed without drivers, the worst hold is +13.8, +11.6 and +3.6 ps at SS, TT and FF (run R11e). Port hold
-  depends on the cluster's own drivers, which the models' hold arcs let it time.
+  ``scan_out`` ports. The same SDC at the top applies them again, and the check then finds the ``scan_out``
+  slacks within 0.7 ps of the block's.
+- Timed without drivers, the worst hold is +13.8, +11.6 and +3.6 ps at SS, TT and FF in the functional mode,
+  and +1.2 ps at SS and -6.7 ps at FF in shift, at ``scan_in[2]`` (run R11e). Port hold depends on the
+  cluster's own drivers, which the models' hold arcs let it time. With the specification's ``BUFx4`` drivers,
+  sign-off meets hold in both modes.
 - The abstract's obstruction reaches 0.023 um past the die at the north and south edges.
