@@ -14,7 +14,8 @@ export THREADS BUILD FLOW_HOME SDC_FUNC SDC_SHIFT
 export PYTHONDONTWRITEBYTECODE := 1
 export NETLIST := $(BUILD)/synth/trc_top.v
 
-.PHONY: all synth floorplan place cts route eco final gds views rules picture checks signoff ci clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco final gds views views-commit views-check rules picture checks signoff ci \
+  clean-flow FORCE
 all: place
 
 # STAGE STAMPS
@@ -170,27 +171,73 @@ rules: $(BUILD)/final/rules.rpt
 gds: $(BUILD)/final/trc_top.gds
 
 # HAND-OFF VIEWS
-# Each corner's views come from a session of their own. The abstract is written with every
-# layer closed, and its reserved tracks are then cut open and checked against the routed DEF.
+# Each mode and corner gets a timing model from a session of its own. The functional sessions
+# run first, because each shift session reads the SPEF that its corner's functional one wrote.
+# The abstract is written with every layer closed, and its reserved tracks are then cut open
+# and checked against the routed DEF.
+VIEWS_DB ?= $(BUILD)/final/trc_top.odb
+VIEWS_DEF ?= $(BUILD)/final/trc_top.def
+VIEWS_GDS ?= $(BUILD)/final/trc_top.gds
+VIEWS_MODELS := func_ss func_tt func_ff shift_ss shift_ff
 VIEWS_SCRIPTS := flow/setup.tcl flow/views.tcl flow/rules.tcl scripts/lef_reserved_tracks.py \
-  scripts/lef_reserved_check.py
+  scripts/lef_reserved_check.py scripts/views_header.py
+export VIEWS_DB
 
-$(BUILD)/views/inputs.sha: $(BUILD)/final/trc_top.odb FORCE
-	$(call stamp,$(PNR),$(BUILD)/final/trc_top.odb $(BUILD)/final/trc_top.def $(SDC_ALL) $(VIEWS_SCRIPTS))
+$(BUILD)/views/inputs.sha: $(VIEWS_DB) FORCE
+	$(call stamp,$(PNR),$(VIEWS_DB) $(VIEWS_DEF) $(SDC_ALL) $(VIEWS_SCRIPTS))
 
-$(BUILD)/views/reserved.rpt: $(BUILD)/views/inputs.sha $(BUILD)/final/trc_top.gds
-	@for corner in $(CORNERS_ALL); do \
-	  CORNERS=$$corner /usr/bin/time -v $(PNR) flow/views.tcl > $(@D)/views_$$corner.log 2>&1; \
-	  status=$$?; grep '^VIEWS' $(@D)/views_$$corner.log; \
-	  [ $$status -eq 0 ] || { sed '/^\t/d' $(@D)/views_$$corner.log | tail -15; exit 1; }; \
+$(BUILD)/views/reserved.rpt: $(BUILD)/views/inputs.sha $(VIEWS_GDS)
+	@for model in $(VIEWS_MODELS); do \
+	  CORNERS=$${model#*_} VIEWS_MODE=$${model%_*} /usr/bin/time -v $(PNR) flow/views.tcl > $(@D)/views_$$model.log 2>&1; \
+	  status=$$?; grep '^VIEWS' $(@D)/views_$$model.log; \
+	  [ $$status -eq 0 ] || { sed '/^\t/d' $(@D)/views_$$model.log | tail -15; exit 1; }; \
 	done
-	cp $(BUILD)/final/trc_top.gds $(@D)/trc_top.gds
-	python3 scripts/lef_reserved_tracks.py $(@D)/trc_top_uncut.lef $(BUILD)/final/trc_top.def -o $(@D)/trc_top.lef
-	python3 scripts/lef_reserved_check.py $(@D)/trc_top.lef $(BUILD)/final/trc_top.def > $@.new || (cat $@.new; rm $@.new; exit 1)
+	cp $(VIEWS_GDS) $(@D)/trc_top.gds
+	python3 scripts/lef_reserved_tracks.py $(@D)/trc_top_uncut.lef $(VIEWS_DEF) -o $(@D)/trc_top.lef
+	python3 scripts/lef_reserved_check.py $(@D)/trc_top.lef $(VIEWS_DEF) > $@.new || (cat $@.new; rm $@.new; exit 1)
+	python3 scripts/views_header.py --out $(@D)/committed --made-by 'make views (flow/views.tcl)' \
+	  $(foreach model,$(VIEWS_MODELS),$(@D)/trc_top_$(model).lib)
+	python3 scripts/views_header.py --out $(@D)/committed \
+	  --made-by 'make views (flow/views.tcl, reserved tracks cut by scripts/lef_reserved_tracks.py)' $(@D)/trc_top.lef
 	@mv $@.new $@
 	@cat $@
 
 views: $(BUILD)/views/reserved.rpt
+
+# COMMITTED VIEWS
+# The abstract and the timing models are kept in views/ for the cluster, with a header in place
+# of the generator's own line. Sign-off's rebuilt check compares them with the rebuilt ones.
+VIEWS_COMMITTED := trc_top.lef $(foreach model,$(VIEWS_MODELS),trc_top_$(model).lib)
+
+views-commit: $(BUILD)/views/reserved.rpt
+	@mkdir -p views
+	cp $(addprefix $(BUILD)/views/committed/,$(VIEWS_COMMITTED)) views/
+
+# VIEWS CHECK
+# Every port's setup and hold slack from each timing model, as the only cell of a top with the
+# same SDC, against the routed block's at the same mode and corner. Then the abstract's pins,
+# size and origin against the netlist, the routed DEF and the GDS.
+VIEWS_CHECK := $(BUILD)/views/check
+
+views-check: $(BUILD)/views/reserved.rpt scripts/liberty_slack_check.py scripts/lef_pin_check.py flow/port_slack.tcl
+	@mkdir -p $(VIEWS_CHECK); failed=0; \
+	for model in $(VIEWS_MODELS); do \
+	  mode=$${model%_*}; corner=$${model#*_}; \
+	  CORNERS=$$corner VIEWS_MODE=$$mode PORT_SLACK_FROM=block VIEWS_SPEF=$(BUILD)/views/trc_top_$$corner.spef \
+	    PORT_SLACK_OUT=$(VIEWS_CHECK)/block_$$model.txt $(PNR) flow/port_slack.tcl > $(VIEWS_CHECK)/block_$$model.log 2>&1 \
+	    || { tail -5 $(VIEWS_CHECK)/block_$$model.log; failed=1; continue; }; \
+	  CORNERS=$$corner VIEWS_MODE=$$mode PORT_SLACK_FROM=model VIEWS_LEF=$(BUILD)/views/committed/trc_top.lef \
+	    VIEWS_LIB=$(BUILD)/views/committed/trc_top_$$model.lib PORT_SLACK_OUT=$(VIEWS_CHECK)/model_$$model.txt \
+	    $(PNR) flow/port_slack.tcl > $(VIEWS_CHECK)/model_$$model.log 2>&1 \
+	    || { tail -5 $(VIEWS_CHECK)/model_$$model.log; failed=1; continue; }; \
+	  python3 scripts/liberty_slack_check.py $(VIEWS_CHECK)/block_$$model.txt $(VIEWS_CHECK)/model_$$model.txt \
+	    --label "$$mode $$corner" $(addprefix --sdc ,$(SDC_ALL)) > $(VIEWS_CHECK)/liberty_$$model.rpt; \
+	  [ $$? -eq 0 ] || failed=1; cat $(VIEWS_CHECK)/liberty_$$model.rpt; \
+	done; \
+	python3 scripts/lef_pin_check.py $(BUILD)/views/committed/trc_top.lef $(BUILD)/views/trc_top.v $(VIEWS_DEF) \
+	  $(BUILD)/views/trc_top.gds > $(VIEWS_CHECK)/lef_pins.rpt; \
+	[ $$? -eq 0 ] || failed=1; cat $(VIEWS_CHECK)/lef_pins.rpt; \
+	[ $$failed -eq 0 ] || { echo "VIEWS CHECK FAIL"; exit 1; }; echo "VIEWS CHECK PASS"
 
 # PICTURE AND CHECKS
 $(BUILD)/place/trc_top.png: $(BUILD)/place/trc_top.odb scripts/picture.tcl
@@ -229,7 +276,7 @@ checks: $(BUILD)/place/trc_top.odb
 # SIGN-OFF
 # Rebuilds the block to GDS and the views, runs the project's own checks, then the whole
 # sign-off run. Each step stops the target on a failure; sign-off's verdict is its last line.
-signoff: gds views checks
+signoff: gds views views-check checks
 	$(MAKE) xprop scan-sim vt ir-sources-check
 	signoff run signoff/trc.toml --out $(BUILD)/signoff/trc
 
