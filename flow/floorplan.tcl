@@ -75,28 +75,36 @@ set tile 8.64
 set width [expr {$tile * ceil(sqrt($core_area * 4.5) / $tile)}]
 
 # SRAM CHANNELS
-# Each mirrored pair shares one channel: room for its hold cells at half density, and for
-# its pins to leave northwards on M3 and M5 at half their tracks.
-set sram_pins 0
-foreach mterm [$sram_master getMTerms] {
-  if {[$mterm getSigType] ni {POWER GROUND}} { incr sram_pins }
-}
+# Each mirrored pair shares one channel. A pin is reached on M4 from the channel and rises
+# there on a stacked via, because M5 to M7 cross the macros above their M1 to M4 obstruction:
+# the escape runs over the macro on M6 and turns north on M5 or M7. The channel therefore
+# holds two M5 via columns for each pin edge (a landing on every other pin row), the hold
+# cells of both SRAMs' inputs at half density, and the keep-out on either side.
+set halo 0.54
 set channel_hold [expr {2 * 5 * $sram_inputs * $hold_cell_area / (0.5 * $sram_height)}]
-set channel_route [expr {2 * $sram_pins / (0.5 * (1 / 0.036 + 1 / 0.048))}]
-set channel [expr {$site_width * ceil(max($channel_hold, $channel_route) / $site_width)}]
+set channel_escape [expr {2 * 2 * 0.048}]
+set channel [expr {$site_width * ceil((2 * $halo + $channel_hold + $channel_escape) / $site_width)}]
 set pairs [expr {[llength $srams] / 2}]
-set gap_needed [expr {$gap_area / (0.5 * $sram_height) + 10}]
 set row_width [expr {[llength $srams] * $sram_width + $pairs * $channel}]
-if {$width < $row_width + $gap_needed} {
-  set width [expr {$tile * ceil(($row_width + $gap_needed) / $tile)}]
-}
-set height [expr {$tile * ceil($core_area / $width / $tile)}]
+
+# MIDDLE GAP
+# The rest of the width is the gap between column groups 1 and 2. It holds the atb pins, the
+# ATB master with its port registers and the row FIFO, which takes the four column groups'
+# read data and gives the master its beats. The gap must hold these cells at half density
+# and 10 um for the pins' escape, and the atb pins at three M5 tracks each.
+set atb_pins [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] atb_*]]
 set gap [expr {$width - $row_width}]
+set gap_needed [expr {max($gap_area / (0.5 * $sram_height) + 10, $atb_pins * 3 * 0.048 + 2)}]
+set height [expr {$tile * ceil($core_area / $width / $tile)}]
+if {$gap < $gap_needed} {
+  puts [format "OUTLINE FAIL middle gap %.2f um, the row FIFO and ATB master need %.2f um" $gap $gap_needed]
+  exit 1
+}
 
 puts [format "OUTLINE cells %.0f scan %.0f padding %.0f hold %.0f srams %.0f um2" \
   $cell_area $scan_growth $padding_area $hold_area $sram_area]
-puts [format "OUTLINE %.2f x %.2f um, channel %.2f um, middle gap %.2f um, utilization %.1f%%" \
-  $width $height $channel $gap [expr {100 * ($logic_area + $sram_area) / ($width * $height)}]]
+puts [format "OUTLINE %.2f x %.2f um, channel %.2f um, middle gap %.2f um (%.2f needed), utilization %.1f%%" \
+  $width $height $channel $gap $gap_needed [expr {100 * ($logic_area + $sram_area) / ($width * $height)}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
   -site asap7sc7p5t
@@ -141,7 +149,7 @@ puts "OUTLINE $channels SRAM channels held for hold cells"
 
 # Rows keep 0.54 um from the SRAM tops and sides; taps at the kit's 25 um spacing.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 0.54 -halo_width_y 0.54
+  -halo_width_x $halo -halo_width_y $halo
 
 # PINS
 # Retire lanes along the north edge, lane 0 at the west end, bits ascending eastwards, with a

@@ -248,7 +248,7 @@ def main():
     parser.add_argument('--flow', default='flow')
     parser.add_argument('--min-util', type=float, default=45.0)
     parser.add_argument('--max-util', type=float, default=60.0)
-    parser.add_argument('--channel', type=float, default=8.0, help='least SRAM channel in um')
+    parser.add_argument('--channel', type=float, default=3.3, help='least SRAM channel in um')
     parser.add_argument('--halo', type=float, default=0.5, help='SRAM keep-out in um')
     parser.add_argument('--chains', type=int, default=16)
     parser.add_argument('--period', type=int, default=5)
