@@ -154,8 +154,12 @@ set central_height [fitted_height $central [expr {2 * $side}]]
 make_region central $central [expr {$width / 2 - $side}] [expr {$height - $band - $central_height}] \
   [expr {$width / 2 + $side}] [expr {$height - $band}]
 
-# The row FIFO and the ATB master sit in the gap of the SRAM row beside the atb pins.
-make_region atb [insts_matching {^u_(fifo|atb|atb_rst_sync|\w+_rst_atb_sync)[./]}] $gap_west 0 $gap_east [expr {$sram_top + 6}]
+# The row FIFO and the ATB master sit in the gap of the SRAM row beside the atb pins, in a box
+# only as deep as they need. The band above the SRAM row carries the back end's buses along the
+# block and was 85 to 93% used at its busiest cuts with the whole gap held for these two units
+# (12% full), so the rest of the gap is left to the back end.
+set atb_cells [insts_matching {^u_(fifo|atb|atb_rst_sync|\w+_rst_atb_sync)[./]}]
+make_region atb $atb_cells $gap_west 0 $gap_east [fitted_height $atb_cells [expr {$gap_east - $gap_west}]]
 
 # Row-bus repeater registers sit above their own column group.
 for {set column 0} {$column < 4} {incr column} {
