@@ -196,8 +196,12 @@ if {[route_low_trunks $route_args]} {
 # R10b). A tree buffer has the same layout in every threshold flavour, so swapping it from
 # LVT to SLVT speeds its branch, and to RVT slows it, with no wire moved. Each round takes the
 # latest or the earliest sink, whichever lies further from the mean, and tries the LVT buffers
-# above it from the top down. A swap is kept only where the skew over all sinks falls.
+# above it from the top down, clock gates included, since they too have one layout in every
+# flavour. A swap is kept only where the skew over all sinks falls and no register clock pin
+# passes slew_aim at SS. The slew bound is 5 ps under the 60 ps limit, because an RVT buffer
+# drives its branch more slowly: on run T8 the swaps left a lane-1 capture flop at 64.6 ps.
 set skew_aim 50.0
+set slew_aim 55.0
 
 proc clock_sinks {clock} {
   set pins {}
@@ -226,9 +230,16 @@ proc sink_buffers {pin} {
     foreach candidate [[$iterm getNet] getITerms] {
       if {[$candidate isOutputSignal]} { set driver $candidate }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    if {$driver eq ""} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      set iterm [[$driver getInst] findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set iterm [[$driver getInst] findITerm CLK]
+    } else {
+      break
+    }
     lappend buffers [$driver getInst]
-    set iterm [[$driver getInst] findITerm A]
   }
   lreverse $buffers
 }
@@ -258,7 +269,8 @@ proc even_out_clock_flavours {clock aim} {
         replace_cell [get_cells [$inst getName]] $twin
         set trial [lmap sink $sinks { get_property $sink arrival_max_rise }]
         set trial_skew [expr {[tcl::mathfunc::max {*}$trial] - [tcl::mathfunc::min {*}$trial]}]
-        if {$trial_skew < $skew - 0.05} {
+        set trial_slew [tcl::mathfunc::max {*}[lmap sink $sinks { get_property $sink slew_max }]]
+        if {$trial_skew < $skew - 0.05 && $trial_slew <= $::slew_aim} {
           puts [format "ECO %s %s buffer %s to %s: skew %.1f to %.1f ps" $clock $side [$inst getName] $twin $skew $trial_skew]
           incr swaps
           set kept 1
