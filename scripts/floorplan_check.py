@@ -229,7 +229,7 @@ def check_chains(design, report, count):
                 net = net_of.get((inst, 'SI'))
             elif master.startswith('DLL'):
                 net = net_of.get((inst, 'D'))
-            elif master.startswith(('BUF', 'INV', 'HB')):
+            elif master.startswith(('BUF', 'INV', 'CKINV', 'HB')):
                 net = net_of.get((inst, 'A'))
             else:
                 break
