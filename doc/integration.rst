@@ -80,7 +80,9 @@ Block, from both ends of every M9 strap to its cells     1%      7 mV
 The block's share is met with sources at both ends of every M9 strap and with every SRAM taken as active at 3 mW
 (60 mW for the 20 macros). The cluster must therefore hold its own drop within 1% up to the north and south ends of
 every M9 strap of every instance. The block's total power at the sustained workload is 184.7 mW at TT by sign-off's
-power check on run R11e (SO8), with each SRAM counted at its Liberty power plus 3 mW.
+power check on run R11e (SO8), with each SRAM counted at its Liberty power plus 3 mW. Because sign-off adds the
+3 mW to each SRAM's own Liberty power, rather than taking 3 mW per active SRAM as the specification does, the
+block's IR figure is an upper bound on the specification's case.
 
 
 Timing at the ports

@@ -322,25 +322,66 @@ Floorplan
 Outline
 -------
 
-The outline is a rectangle of about 4.5:1, sized from the first synthesis for 55% utilization with the SRAMs
-counted in both the cell area and the outline.
+The outline is a rectangle of about 4.5:1 at a starting utilization of 55%, with the SRAMs counted in both the
+cell area and the outline. The floorplan script computes it from the netlist and holds no constant for it.
 
-- A\ :sub:`cells` is the area of the synthesized cells after scan replacement, plus one site (0.054 x 0.27 um =
-  0.0146 um2) on each side of every cell with five or more signal pins, plus the SRAM hold cells. From the first
-  synthesis and the floorplan of run P3 it is 9,942 um2 of cells, 1,372 um2 more for scan flops, 1,233 um2 of
-  padding and 432 um2 reserved for hold cells, 12,979 um2 in all.
+- A\ :sub:`cells` is the area of the synthesized cells, plus the growth of every flop to its scan twin, plus one
+  site (0.054 x 0.27 um = 0.0146 um2) on each side of every cell with five or more signal pins, plus five hold cells
+  (``HB1xp67``, 0.216 x 0.27 um = 0.0583 um2) for each of the 74 data, address and control inputs of every SRAM. From the frozen netlist it is 9,959 um2 of cells, 1,372 um2 for
+  scan flops, 1,232 um2 of padding and 432 um2 for hold cells, 12,995 um2 in all.
 - A\ :sub:`sram` = 20 x 16.72 x 42 = 14,045 um2.
-- A\ :sub:`core` = (A\ :sub:`cells` + A\ :sub:`sram`) / 0.55.
-- W = sqrt(4.5 x A\ :sub:`core`) and H = A\ :sub:`core` / W, with H rounded up to whole rows of 0.27 um and W to
-  whole sites.
+- A\ :sub:`core` = (A\ :sub:`cells` + A\ :sub:`sram`) / 0.55 = 49,164 um2.
+- W = sqrt(4.5 x A\ :sub:`core`) = 470.4 um and H = A\ :sub:`core` / W, both rounded up to the 8.64 um tile of
+  the reserved-track pattern (the common multiple of the site, the row and five M6 and M7 tracks), so that the
+  pattern runs on across abutted copies.
 
-The plan's estimate of A\ :sub:`cells` is about 11,000 um2. A padded scan flop (``SDFHx1``, 1.35 x 0.27 um plus
-two sites) is 0.394 um2, so 12,000 of them alone take about 4,700 um2. That gives A\ :sub:`core` = 25,045 / 0.55 =
-45,536 um2, W = 452.7 um and H = 100.6 um, about 455 x 101 um. The floorplan script computes the outline from the
-netlist and does not hold it as a constant. With the measured 12,979 um2, A\ :sub:`core` = 49,135 um2, W = 470.2 um
-and H = 104.5 um. The script then rounds both sides up to the 8.64 um pitch of the reserved-track pattern, so that the
-pattern runs on across abutted copies, which gives 492.48 x 103.68 um (4.75:1) and a starting utilization of 52.9%
-(run P3).
+That gives 475.20 x 103.68 um (55 x 12 tiles, 4.58:1, 49,269 um2) and a starting utilization of 54.9%. The
+limits hold the outline at no more than 49,300 um2.
+
+An earlier floorplan widened the outline to 492.48 um to fit a pin channel of 11.45 um beside every SRAM pair and a
+43.6 um gap. Those channels were sized to take every pin north on M3 and M5 at half their tracks, which the row
+does not need, because the escape can cross the macros (see SRAM row).
+
+SRAM row
+--------
+
+The SRAMs form one row along the south edge, flush with the core edge. The five banks of a column group sit
+together in bank order, groups 0 and 1 west of the centre and groups 2 and 3 east of it. Neighbouring macros are
+mirrored in pairs so that their pin edges face a shared channel, ten channels in all. Each channel is derived from
+what it must carry.
+
+- Pin escape. Each macro has 139 signal pins on one edge, on M4 at a pitch of 0.288 um (six M4 tracks). The
+  obstruction covers M1 to M4 only, so a pin is reached on M4 from the channel and rises there on a stacked via to
+  M5 and M6. From there the net crosses the macros on M6 and turns north on M5 or M7. A pin row holds two pins, one
+  of each macro, and a via column on M5 can take a landing on every other pin row, so the channel needs two M5
+  tracks for each pin edge, 4 x 0.048 = 0.19 um. Over a pair of macros there are about 530 free M5 tracks after the
+  supply straps over the two macros alone and about 210 free M7 tracks after the reservation and the straps, so the
+  278 nets of a pair take about 41% of the vertical tracks above them. M6 keeps 492 free tracks over a macro's
+  height after the reservation and its straps, against 139 pins.
+- Hold cells. The hold cells of both macros' inputs at half density, 2 x 74 x 5 x 0.0583 / (0.5 x 42) = 2.06 um.
+  This is an upper bound, because hold repair puts most delay cells on the paths above the row (846 of 5,660 in the
+  SRAM row in run R11e).
+- Keep-out. 0.54 um (10 sites) on each side, which keeps the rows and taps clear of the macro edge.
+
+The channel is therefore 1.08 + 2.06 + 0.19 = 3.33 um, rounded up to whole sites, 3.35 um. The row takes
+20 x 16.72 + 10 x 3.35 = 367.9 um, and the rest of the width is the middle gap.
+
+Middle gap
+----------
+
+The gap between column groups 1 and 2 is 475.20 - 367.88 = 107.32 um wide and 42 um deep. It holds:
+
+- the ``atb_*`` pins, ``atb_clk`` and ``atb_rst_n``, 146 pins on M5 along the south edge, at about 0.7 um,
+- the ATB master with its port registers (``atb_data``, ``atb_valid``, ``atb_id`` and the inputs), under the pins,
+- the row FIFO (4 rows of 256 bits), which takes the read data of the four column groups and gives the master its
+  beats, so both of its ports meet at the gap.
+
+The FIFO and the ATB master take about 600 um2, which needs 28.6 um of the gap at half density, plus 10 um for the
+pin escape. The pins at three M5 tracks each need 21 um. So 38.6 um is the least gap, and the floorplan script stops
+if the gap is narrower. The rest of the gap is open to the back end.
+
+The packer's row register and the trace buffer's row register stay beside the packer's string stage. In the gap they
+would pull the 256-bit string bus across the busiest cuts of the band above the row (trial T6, below).
 
 Placement
 ---------
@@ -348,20 +389,16 @@ Placement
 Rows run east to west. No placement region may exceed 60% local density, which our density script measures after
 every placement.
 
-- The SRAMs form one row along the south edge, flush with the core edge. The five banks of a column group sit
-  together, groups 0 and 1 west of the centre and groups 2 and 3 east of it. Neighbouring macros are mirrored in
-  pairs so that their pin edges face a shared channel, ten channels in all.
-- The SRAM row takes 20 x 16.72 = 334.4 um of the 455 um edge. The remaining 120 um hold the ten pin channels and
-  a gap in the middle of the row for the row FIFO, the ATB master and the ``atb_*`` pins.
-- Each pin channel holds the hold cells of two macros, at most 740 cells or about 43 um2, which needs about 2 um of
-  width at 55%. The rest of the channel width is for pin escape.
 - The capture flops, the S1 lane decode and the record queue's lane slices sit under their pins along the north
-  edge, lane 0 at the west end, so the largest storage is spread over the whole width.
-- The S2 transport registers, the merger, the coder and the central fields of the record queue sit in the middle
-  third. The slots and the packer sit south of them above the SRAM gap, spread over the middle half of the width.
-- The row-bus repeater registers sit above each column group.
+  edge, lane 0 at the west end, so the largest storage is spread over the whole width. Their band is as deep as the
+  lane cells need at 40% density.
+- The S2 transport registers, the merger, the coder and the sync generator sit at the middle of the lane band's
+  inner edge.
+- The record queue's central fields, the slots and the packer fill the band between the lane slices and the SRAM
+  row. This band carries the back end's buses along the block.
+- The row-bus repeater registers and the bank read multiplexers of each column group sit just above their group.
 - The ring node sits at the west end beside ``ring_in_*`` and the scan pins, and its output registers at the east
-  end beside ``ring_out_*``. The 455 um between them cost about 360 ps of the 10 ns ring period.
+  end beside ``ring_out_*``. The 475 um between them cost about 380 ps of the 10 ns ring period.
 - ``retire_stall`` comes from a flop beside its pin at the north centre.
 
 Pins
@@ -464,7 +501,8 @@ Total per rail                                             2%      14 mV
 The block's share is measured by the sign-off ir check with sources at both ends of every M9 strap and every SRAM
 at 3 mW (60 mW for the 20 macros), and the logic at the sustained workload's activity. Sign-off adds the 3 mW to
 what the SRAM's Liberty gives, so it counts 141 mW for the SRAMs and 183 mW in all, more than the specification's
-3 mW a macro. The first grid (M9 of 1.6 um every 21.6 um, M5 every 5.76 um, M7 in every eighth gap) measured 3.96%
+3 mW a macro. The sign-off figure is therefore an upper bound on the drop in the specification's case of 3 mW per
+active SRAM, and it is the figure we give. The first grid (M9 of 1.6 um every 21.6 um, M5 every 5.76 um, M7 in every eighth gap) measured 3.96%
 on VDD and 3.08% on VSS (SO2). The grid above measured 0.820% and 0.759% (run IRG2).
 
 
