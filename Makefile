@@ -239,6 +239,30 @@ views-check: $(BUILD)/views/reserved.rpt scripts/liberty_slack_check.py scripts/
 	[ $$? -eq 0 ] || failed=1; cat $(VIEWS_CHECK)/lef_pins.rpt; \
 	[ $$failed -eq 0 ] || { echo "VIEWS CHECK FAIL"; exit 1; }; echo "VIEWS CHECK PASS"
 
+# CLUSTER CHECKS
+# The abutment check reads the abstract that is there and rebuilds nothing. It places two
+# copies east to west on the tile and routes a straight net along every reserved M6 and M7
+# track over them. ABUT_ORIENT turns the second copy and ABUT_SHIFT moves it east, in microns.
+ABUT_LEF ?= $(BUILD)/views/trc_top.lef
+ABUT_DIR ?= $(BUILD)/cluster/abutment
+ABUT_ORIENT ?= R0
+ABUT_SHIFT ?= 0
+CLUSTER_TIMEOUT_S ?= 900
+
+.PHONY: abutment-check
+
+abutment-check:
+	@mkdir -p $(ABUT_DIR)
+	@rm -f $(ABUT_DIR)/abutment.def $(ABUT_DIR)/drc.rpt $(ABUT_DIR)/abutment.rpt
+	@test -r $(ABUT_LEF) || { echo "ABUT FAIL cannot read $(ABUT_LEF)"; exit 1; }
+	@ABUT_LEF=$(ABUT_LEF) ABUT_DIR=$(ABUT_DIR) ABUT_ORIENT=$(ABUT_ORIENT) ABUT_SHIFT=$(ABUT_SHIFT) \
+	  timeout $(CLUSTER_TIMEOUT_S) $(PNR) scripts/abutment.tcl > $(ABUT_DIR)/abutment.log 2>&1; \
+	  status=$$?; grep '^ABUT' $(ABUT_DIR)/abutment.log; \
+	  [ $$status -eq 0 ] || { sed '/^\t/d' $(ABUT_DIR)/abutment.log | tail -15; \
+	    echo "ABUT FAIL routing session ended with status $$status (124 is the time limit)"; exit 1; }
+	@python3 scripts/abutment_check.py $(ABUT_DIR)/abutment.def $(ABUT_LEF) --log $(ABUT_DIR)/abutment.log \
+	  --drc $(ABUT_DIR)/drc.rpt > $(ABUT_DIR)/abutment.rpt; status=$$?; cat $(ABUT_DIR)/abutment.rpt; exit $$status
+
 # PICTURE AND CHECKS
 $(BUILD)/place/trc_top.png: $(BUILD)/place/trc_top.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/trc_top.def PICTURE_PNG=$@ \
