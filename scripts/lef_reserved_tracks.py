@@ -71,9 +71,12 @@ def reserved_windows(def_path, rules_path, tech_lef):
         start, count, step = tracks[(layer, axis)][0]
         # A wire of the cluster's on the track needs its spacing to any block shape.
         reach = round((rules[layer]['WIDTH'] / 2 + rules[layer]['SPACING']) * units)
-        centres = [start + index * step for index in range(count) if index % period == phase]
-        windows[layer] = (axis, [(centre - reach, centre + reach) for centre in centres])
-    return units, windows
+        # The pattern runs on into the abutting copies, whose first reserved track lies a
+        # fraction of a pitch past the die edge, so the windows continue one period beyond it.
+        centres = [start + index * step for index in range(-period, count + period) if index % period == phase]
+        windows[layer] = (axis, [(centre - reach, centre + reach) for centre in centres],
+                          sum(start <= centre < start + count * step for centre in centres))
+    return units, windows, rules
 
 
 def cut(low, high, windows):
@@ -102,7 +105,7 @@ def main():
     args = parser.parse_args()
 
     tech_lef = os.path.join(os.environ['FLOW_HOME'], 'platforms', 'asap7', 'lef', 'asap7_tech_1x_201209.lef')
-    units, windows = reserved_windows(args.def_file, args.rules, tech_lef)
+    units, windows, rules = reserved_windows(args.def_file, args.rules, tech_lef)
 
     lines = []
     cut_shapes = {layer: [0, 0] for layer in RESERVED_LAYERS}
@@ -115,13 +118,20 @@ def main():
                 layer = None
             elif words[:1] == ['LAYER']:
                 layer = words[1]
+            # The obstruction merges wires of one track width into wide shapes, and against those
+            # the kit asks 0.072 um of spacing, which no opening gives. Nothing on M6 and M7 of
+            # the block is wider than one track, so the layers carry that as their design width.
+            if words and section == 'OBS' and layer in RESERVED_LAYERS and words[0] == 'LAYER':
+                indent = line[:len(line) - len(line.lstrip())]
+                lines.append(f"{indent}LAYER {layer} DESIGNRULEWIDTH {rules[layer]['WIDTH']:g} ;\n")
+                continue
             if not words or section != 'OBS' or layer not in RESERVED_LAYERS or words[0] == 'LAYER':
                 lines.append(line)
                 continue
             if words[0] != 'RECT' or len(words) != 6:
                 sys.exit(f'FAIL {args.abstract}:{number}: cannot cut this {layer} statement: {line.strip()}')
             box = [round(float(value) * units) for value in words[1:5]]
-            axis, layer_windows = windows[layer]
+            axis, layer_windows, _ = windows[layer]
             index = 1 if axis == 'Y' else 0
             indent = line[:len(line) - len(line.lstrip())]
             pieces = cut(box[index], box[index + 2], layer_windows)
@@ -138,7 +148,7 @@ def main():
     with open(args.output, 'w') as handle:
         handle.writelines(lines)
     for layer, (shapes, pieces) in cut_shapes.items():
-        print(f'LEF {layer}: {shapes} obstructions cut at {len(windows[layer][1])} reserved tracks into {pieces} shapes')
+        print(f'LEF {layer}: {shapes} obstructions cut at {windows[layer][2]} reserved tracks into {pieces} shapes')
     return 0
 
 
