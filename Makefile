@@ -240,16 +240,19 @@ views-check: $(BUILD)/views/reserved.rpt scripts/liberty_slack_check.py scripts/
 	[ $$failed -eq 0 ] || { echo "VIEWS CHECK FAIL"; exit 1; }; echo "VIEWS CHECK PASS"
 
 # CLUSTER CHECKS
-# The abutment check reads the abstract that is there and rebuilds nothing. It places two
-# copies east to west on the tile and routes a straight net along every reserved M6 and M7
+# Both read what is there and rebuild nothing. The abutment check places two copies of the
+# abstract east to west on the tile and routes a straight net along every reserved M6 and M7
 # track over them. ABUT_ORIENT turns the second copy and ABUT_SHIFT moves it east, in microns.
+# The rules report takes any routed DEF, or a database (DEF=routed.odb) that the
+# place-and-route tool writes out as DEF first, and reads the kit from FLOW_HOME.
 ABUT_LEF ?= $(BUILD)/views/trc_top.lef
 ABUT_DIR ?= $(BUILD)/cluster/abutment
 ABUT_ORIENT ?= R0
 ABUT_SHIFT ?= 0
+RULES_DIR ?= $(BUILD)/cluster/rules
 CLUSTER_TIMEOUT_S ?= 900
 
-.PHONY: abutment-check
+.PHONY: abutment-check cluster-rules
 
 abutment-check:
 	@mkdir -p $(ABUT_DIR)
@@ -262,6 +265,22 @@ abutment-check:
 	    echo "ABUT FAIL routing session ended with status $$status (124 is the time limit)"; exit 1; }
 	@python3 scripts/abutment_check.py $(ABUT_DIR)/abutment.def $(ABUT_LEF) --log $(ABUT_DIR)/abutment.log \
 	  --drc $(ABUT_DIR)/drc.rpt > $(ABUT_DIR)/abutment.rpt; status=$$?; cat $(ABUT_DIR)/abutment.rpt; exit $$status
+
+cluster-rules:
+	@mkdir -p $(RULES_DIR)
+	@rm -f $(RULES_DIR)/rules.rpt
+	@test -n '$(DEF)' || { echo "RULES FAIL give the routed layout as DEF=routed.def or DEF=routed.odb"; exit 1; }
+	@test -r '$(DEF)' || { echo "RULES FAIL cannot read $(DEF)"; exit 1; }
+	@def='$(DEF)'; \
+	if [ '$(suffix $(DEF))' = .odb ]; then \
+	  def=$(RULES_DIR)/$(basename $(notdir $(DEF))).def; rm -f $$def; \
+	  RULES_ODB='$(DEF)' RULES_DEF=$$def timeout $(CLUSTER_TIMEOUT_S) $(PNR) scripts/def_from_db.tcl \
+	    > $(RULES_DIR)/def_from_db.log 2>&1 \
+	    || { sed '/^\t/d' $(RULES_DIR)/def_from_db.log | tail -5; echo "RULES FAIL cannot write $(DEF) as DEF"; exit 1; }; \
+	fi; \
+	timeout $(CLUSTER_TIMEOUT_S) python3 scripts/rules_report.py $$def > $(RULES_DIR)/rules.rpt; status=$$?; \
+	cat $(RULES_DIR)/rules.rpt; \
+	[ $$status -ne 124 ] || echo "RULES FAIL the report ran out of time"; exit $$status
 
 # PICTURE AND CHECKS
 $(BUILD)/place/trc_top.png: $(BUILD)/place/trc_top.odb scripts/picture.tcl

@@ -7,15 +7,49 @@ import sys
 
 from defread import Design, kit_lefs, sections
 
-PERIOD = 5  # every fifth M6 and M7 track is the cluster's
-PHASE = 0
+RESERVED_LAYERS = {'M6': 'Y', 'M7': 'X'}  # layer and the axis its tracks are counted on
+COUNTED_SECTIONS = ('COMPONENTS', 'PINS', 'NETS', 'SPECIALNETS', 'VIAS')
 TRUNK_LAYERS = {'M5', 'M6', 'M7'}
 LOW_LAYERS = {'M1', 'M2', 'M3', 'M4'}
 REGISTER_CLOCK_PINS = re.compile(r'^(SDF|DFF|DHL|DLL|ASYNC_DFF)')
 NUMBER = re.compile(r'^-?\d+$')
 
 
-# KIT DATA
+class Unreadable(Exception):
+    pass
+
+
+# RULE AND KIT DATA
+def track_pattern(path):
+    text = open(path).read()
+    values = []
+    for name in ('period', 'phase'):
+        match = re.search(rf'^set cluster_track_{name}\s+(\d+)', text, re.M)
+        if not match:
+            raise Unreadable(f'no cluster_track_{name} in {path}')
+        values.append(int(match.group(1)))
+    return values
+
+
+def kit_tracks(path, die, units):
+    """Preferred-direction tracks of the reserved layers as the kit lays them over the die."""
+    tracks = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) < 2 or words[0] != 'make_tracks' or words[1] not in RESERVED_LAYERS:
+                continue
+            options = dict(zip(words[2::2], words[3::2]))
+            axis = RESERVED_LAYERS[words[1]].lower()
+            offset = round(float(options[f'-{axis}_offset']) * units)
+            pitch = round(float(options[f'-{axis}_pitch']) * units)
+            low, high = (die[0], die[2]) if axis == 'x' else (die[1], die[3])
+            tracks[(words[1], axis.upper())] = (low + offset, (high - low - offset) // pitch + 1, pitch)
+    if len(tracks) != len(RESERVED_LAYERS):
+        raise Unreadable(f'no make_tracks line for M6 or M7 in {path}')
+    return tracks
+
+
 def lef_data(paths):
     """Signal pin counts and classes of cells, layer widths and via shapes, in microns."""
     pins = collections.Counter()
@@ -88,6 +122,37 @@ def def_vias(path, units):
     return vias
 
 
+# INPUT
+def def_problems(path):
+    """What makes a DEF unfit to judge: a missing end, or a section that holds other than it declares."""
+    declared = {}
+    counted = collections.Counter()
+    section = None
+    ended = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section is None and words[0] in COUNTED_SECTIONS and len(words) == 3 and words[2] == ';':
+                section = words[0]
+                declared[section] = int(words[1])
+            elif section and words[:2] == ['END', section]:
+                section = None
+            elif section and words[0] == '-':
+                counted[section] += 1
+            elif section is None and words[:2] == ['END', 'DESIGN']:
+                ended = True
+    problems = [] if ended else ['no END DESIGN']
+    for name in ('COMPONENTS', 'NETS'):
+        if name not in declared:
+            problems.append(f'no {name} section')
+    for name, count in declared.items():
+        if counted[name] != count:
+            problems.append(f'{name} declares {count} statements and holds {counted[name]}')
+    return problems
+
+
 # ROUTED SHAPES
 def route_shapes(text, widths, vias, units):
     """Yield (layer, box and centreline length in DEF units, kind) for each wire, patch and via metal."""
@@ -96,7 +161,9 @@ def route_shapes(text, widths, vias, units):
         if not tokens:
             continue
         layer = tokens[0]
-        width = round(widths.get(layer, 0.0) * units)
+        if layer not in widths:
+            raise Unreadable(f'route on unknown layer {layer}')
+        width = round(widths[layer] * units)
         point = None
         index = 1
         while index < len(tokens):
@@ -132,8 +199,10 @@ def route_shapes(text, widths, vias, units):
             elif NUMBER.match(token):
                 width = int(token) if index == 1 else width
                 index += 1
-            else:
+            elif token == '+':
                 index += 1
+            else:
+                raise Unreadable(f'unread route token "{token}" on {layer}: {part.strip()[:120]}')
 
 
 def nets_with_routes(path):
@@ -148,27 +217,40 @@ def nets_with_routes(path):
 
 
 # REPORT
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument('def_file')
-    parser.add_argument('--lef', action='append', default=[], help='extra LEF (the kit is read anyway)')
-    args = parser.parse_args()
-
-    lef_dir = os.path.join(os.environ['FLOW_HOME'], 'platforms', 'asap7', 'lef')
-    lefs = [os.path.join(lef_dir, 'asap7_tech_1x_201209.lef')] + kit_lefs() + args.lef
+def report(args):
+    problems = def_problems(args.def_file)
+    if problems:
+        raise Unreadable(f'{args.def_file}: {"; ".join(problems)}')
+    period, phase = track_pattern(args.rules)
+    platform = os.path.join(os.environ['FLOW_HOME'], 'platforms', 'asap7')
+    lefs = [os.path.join(platform, 'lef', 'asap7_tech_1x_201209.lef')] + kit_lefs() + args.lef
     signal_pins, classes, widths, vias = lef_data(lefs)
     design = Design(args.def_file)
+    if design.die is None:
+        raise Unreadable(f'no DIEAREA in {args.def_file}')
     units = design.units
     vias.update(def_vias(args.def_file, units))
     failures = 0
 
-    # Reserved tracks, in the layer's preferred direction.
+    # Reserved tracks, in the layer's preferred direction, as the kit lays them from the die
+    # origin. A DEF that brings tracks of its own must have the same ones.
+    tracks = kit_tracks(os.path.join(platform, 'openRoad', 'make_tracks.tcl'), design.die, units)
+    differ = [f'{layer} {axis}: DEF {design.tracks[(layer, axis)]}, kit {grid}'
+              for (layer, axis), grid in tracks.items()
+              if (layer, axis) in design.tracks and design.tracks[(layer, axis)] != grid]
+    own = sum(key in design.tracks for key in tracks)
+    ok = not differ
+    print(f"{'PASS' if ok else 'FAIL'} track grid: the kit's M6 and M7 tracks, "
+          f"{own} of {len(tracks)} also in the DEF, {len(differ)} different")
+    for line in differ:
+        print(f'  {line}')
+    failures += not ok
+
     bands = {}
-    for layer, axis in (('M6', 'Y'), ('M7', 'X')):
-        start, count, step = design.tracks[(layer, axis)]
+    for (layer, axis), (start, count, step) in tracks.items():
         half = round(widths[layer] * units) // 2
         bands[layer] = (axis, [(start + index * step - half, start + index * step + half)
-                               for index in range(count) if index % PERIOD == PHASE])
+                               for index in range(count) if index % period == phase])
 
     def in_band(layer, box):
         if layer not in bands:
@@ -279,8 +361,21 @@ def main():
         print(f'  {line}')
     failures += not ok
 
-    print(f'{3 - failures} passed, {failures} failed')
+    print(f'{4 - failures} passed, {failures} failed')
     return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('def_file')
+    parser.add_argument('--lef', action='append', default=[], help='extra LEF (the kit is read anyway)')
+    parser.add_argument('--rules', default=os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'flow', 'rules.tcl'))
+    args = parser.parse_args()
+    try:
+        return report(args)
+    except (OSError, UnicodeDecodeError, KeyError, ValueError, IndexError, TypeError, Unreadable) as error:
+        print(f'FAIL cannot judge {args.def_file}: {type(error).__name__} {error}')
+        return 1
 
 
 if __name__ == '__main__':
