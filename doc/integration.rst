@@ -59,6 +59,18 @@ between the core and the L2 slice, and about 315 horizontal M6 tracks across the
 on each layer is set by the block's rule script, and the LEF abstract shows the reserved tracks open. The cluster's
 router may use them without touching the block.
 
+In the abstract the M6 and M7 obstructions carry a design rule width of 0.032 um, one track, because the block draws
+nothing wider on these layers. Without it the kit's spacing table asks 0.072 um between a wire and the merged
+obstruction, which no opening gives. The openings also continue one period past the die edges, so the M7 obstruction
+stops 0.032 um short of the east edge. That leaves room for the next copy's first reserved track, which lies 0.016 um
+inside its west edge.
+
+``make abutment-check`` places two copies of the abstract east to west on the 8.64 um tile and routes a straight net
+along every reserved track over them. With R11e's abstract cut this way, all 324 M6 and 3,078 M7 nets route straight
+on their own tracks with no violation on them. A copy mirrored about the vertical axis (MY) puts its reserved M7
+tracks half a pitch (0.032 um) off the pattern, so all 1,539 of them are closed to the cluster's wires.
+``make cluster-rules DEF=routed.def`` runs the manufacturability rules report on any routed DEF or database.
+
 
 Power
 =====
