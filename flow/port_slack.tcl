@@ -97,10 +97,11 @@ proc clock_name {clock} {
 }
 
 # PORT TABLE
-# One line a port and check: the worst slack of the paths from an input or to an output, the
-# clocks at both ends, the arrival (input) or required time (output) at the port, and the far
-# register's latency. Budgets count from a register inside the block, so the port times differ
-# between the block and the model by that register's arrival.
+# One line a port, check and clock at the far register: the worst slack of the paths from an
+# input or to an output, the clocks at both ends, the arrival (input) or required time (output)
+# at the port, and the far register's latency. A reset reaches registers of every clock, so each
+# clock gets its own line. Budgets count from a register inside the block, so the port times
+# differ between the block and the model by that register's arrival.
 set handle [open $output.new w]
 foreach clock [all_clocks] {
   puts $handle [format "CLOCK %s %.3f" [get_name $clock] [get_property $clock period]]
@@ -112,31 +113,33 @@ foreach name [lsort -dictionary [lmap port [get_ports *] {get_name $port}]] {
   if {$direction ni {input output}} continue
   incr count
   foreach {check delay} {setup max hold min} {
-    if {$direction eq "input"} {
-      set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
-    } else {
-      set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
+    set lines 0
+    foreach clock [all_clocks] {
+      if {$direction eq "input"} {
+        set ends [find_timing_paths -from $port -to $clock -path_delay $delay -group_path_count 1]
+      } else {
+        set ends [find_timing_paths -from $clock -to $port -path_delay $delay -group_path_count 1]
+      }
+      set worst ""
+      foreach end $ends {
+        if {[ends_on_bare_pin $end]} continue
+        if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
+      }
+      if {$worst eq ""} continue
+      set points [get_property $worst points]
+      if {$direction eq "input"} {
+        set port_time [get_property [lindex $points 0] arrival]
+        set far [get_property $worst endpoint]
+      } else {
+        set port_time [get_property [lindex $points end] required]
+        set far [get_property $worst startpoint]
+      }
+      puts $handle [format "PORT %s %s %s %.3f %s %s %.3f %s" $name $direction $check [get_property $worst slack] \
+        [clock_name [get_property $worst startpoint_clock]] [clock_name [get_property $worst endpoint_clock]] \
+        $port_time [expr {$source eq "block" ? [register_latency $far] : "-"}]]
+      incr lines
     }
-    set worst ""
-    foreach end $ends {
-      if {[ends_on_bare_pin $end]} continue
-      if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
-    }
-    if {$worst eq ""} {
-      puts $handle "PORT $name $direction $check none"
-      continue
-    }
-    set points [get_property $worst points]
-    if {$direction eq "input"} {
-      set port_time [get_property [lindex $points 0] arrival]
-      set far [get_property $worst endpoint]
-    } else {
-      set port_time [get_property [lindex $points end] required]
-      set far [get_property $worst startpoint]
-    }
-    puts $handle [format "PORT %s %s %s %.3f %s %s %.3f %s" $name $direction $check [get_property $worst slack] \
-      [clock_name [get_property $worst startpoint_clock]] [clock_name [get_property $worst endpoint_clock]] \
-      $port_time [expr {$source eq "block" ? [register_latency $far] : "-"}]]
+    if {!$lines} { puts $handle "PORT $name $direction $check none" }
   }
 }
 puts $handle "END $count ports"

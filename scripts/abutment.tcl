@@ -52,6 +52,26 @@ foreach name {copy0 copy1} x $copies_x copy_orient [list R0 $orient] {
   $inst setPlacementStatus FIRM
 }
 
+# RING BY ABUTMENT
+# The cluster chains the ring from the outputs of one copy to the inputs of the next, and each
+# pair meets at the shared edge, so each pair is one net. The nets are special, so the router
+# leaves them alone and only checks the shapes that touch.
+set ring_pairs {ring_out_valid ring_in_valid}
+for {set bit 0} {$bit < 8} {incr bit} { lappend ring_pairs "ring_out_data\[$bit\]" "ring_in_data\[$bit\]" }
+foreach {output input} $ring_pairs {
+  set from [[$block findInst copy0] findITerm $output]
+  set to [[$block findInst copy1] findITerm $input]
+  if {$from eq "NULL" || $to eq "NULL"} {
+    puts "ABUT FAIL no pin $output or $input on the abstract"
+    exit 1
+  }
+  set net [odb::dbNet_create $block "ring_join_$input"]
+  $net setSpecial
+  $from connect $net
+  $to connect $net
+}
+puts "ABUT [expr {[llength $ring_pairs] / 2}] ring pins joined from copy0 to copy1"
+
 source $platform/openRoad/make_tracks.tcl
 
 # RESERVED-TRACK NETS
@@ -103,7 +123,7 @@ set guide_x [expr {$gcell * int(ceil(double($die_x) / $gcell))}]
 set guide_y [expr {$gcell * int(ceil(double($die_y) / $gcell))}]
 set handle [open $out/guides.txt w]
 foreach net [$block getNets] {
-  regexp {^m([67])_(\d+)$} [$net getName] -> layer_number coordinate
+  if {![regexp {^m([67])_(\d+)$} [$net getName] -> layer_number coordinate]} continue
   set low [expr {$gcell * ($coordinate / $gcell)}]
   if {$layer_number == 6} {
     set box [list 0 $low $guide_x [expr {$low + $gcell}]]

@@ -313,7 +313,12 @@ def main():
     # Nets: exactly one on every reserved track, and each laid straight along it.
     nets = {layer: {} for layer in RESERVED_LAYERS}
     strays = []
+    joined = 0
     for name, (pins, route) in design['nets'].items():
+        # The ring pairs that meet by abutment have no pin of the floorplan and need no route.
+        if name.startswith('ring_join_') and not pins:
+            joined += 1
+            continue
         shapes = [design['pins'].get(pin) for pin in pins]
         layers = {shape[0] for shape in shapes if shape}
         if len(pins) != 2 or None in shapes or len(layers) != 1 or layers & set(RESERVED_LAYERS) != layers:
@@ -362,6 +367,10 @@ def main():
             print(f'  {line}')
         checks += 1
         failures += not ok
+    ok = joined == 9
+    print(f"{'PASS' if ok else 'FAIL'} ring joined by abutment: {joined} output and input pairs as one net each (9)")
+    checks += 1
+    failures += not ok
     if strays:
         print(f'FAIL {len(strays)} nets without two pins on one reserved layer and track, such as {strays[0]}')
         checks += 1

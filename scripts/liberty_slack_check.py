@@ -11,7 +11,7 @@ class Unread(Exception):
 
 
 def read_table(path):
-    """Clock periods and {(port, check): fields} from a table of flow/port_slack.tcl."""
+    """Clock periods and {(port, check, clock): fields} from a table of flow/port_slack.tcl."""
     clocks = {}
     ports = {}
     ended = False
@@ -23,14 +23,16 @@ def read_table(path):
             if words[0] == 'CLOCK' and len(words) == 3:
                 clocks[words[1]] = float(words[2])
             elif words[0] == 'PORT' and len(words) == 5 and words[4] == 'none':
-                ports[(words[1], words[3])] = {'direction': words[2], 'slack': None}
+                ports[(words[1], words[3], '-')] = {'direction': words[2], 'slack': None}
             elif words[0] == 'PORT' and len(words) == 9:
-                ports[(words[1], words[3])] = {
+                far_clock = words[6] if words[2] == 'input' else words[5]
+                ports[(words[1], words[3], far_clock)] = {
                     'direction': words[2], 'slack': float(words[4]), 'start_clock': words[5],
                     'end_clock': words[6], 'port_time': float(words[7]), 'latency': words[8]}
             elif words[0] == 'END' and len(words) == 3 and words[2] == 'ports':
-                if int(words[1]) * 2 != len(ports):
-                    raise Unread(f'{path}: END counts {words[1]} ports, the table holds {len(ports) // 2}')
+                checks = {(port, check) for port, check, _ in ports}
+                if int(words[1]) * 2 != len(checks):
+                    raise Unread(f'{path}: END counts {words[1]} ports, the table holds {len(checks) // 2}')
                 ended = True
             else:
                 raise Unread(f'{path}:{number}: unread line: {line.strip()}')
@@ -100,11 +102,17 @@ def main():
         failures.append('unclocked ports are compared as bounds that ignore clock latency, but '
                         + (f'{bounds[0]} does not' if bounds else 'no SDC was given'))
 
-    block_names = {(port, fields['direction']) for (port, check), fields in block_ports.items()}
-    model_names = {(port, fields['direction']) for (port, check), fields in model_ports.items()}
+    block_names = {(port, fields['direction']) for (port, check, _), fields in block_ports.items()}
+    model_names = {(port, fields['direction']) for (port, check, _), fields in model_ports.items()}
     for port, direction in sorted(block_names ^ model_names):
         side = 'block' if (port, direction) in block_names else 'model'
         failures.append(f'{direction} {port} only in the {side}')
+
+    for key in sorted(set(block_ports) ^ set(model_ports)):
+        side = 'block' if key in block_ports else 'model'
+        if (key[0], (block_ports if side == 'block' else model_ports)[key]['direction']) in block_names ^ model_names:
+            continue
+        failures.append(f'{key[0]} {key[1]} at {key[2]}: paths only in the {side}')
 
     rows = []
     empty = 0
