@@ -185,15 +185,12 @@ pin_row $atb_west M5 south [expr {$gap_west + 1}] [expr {$atb_centre - 2}]
 pin_row $atb_middle M5 south [expr {$atb_centre - 2}] [expr {$atb_centre + 2}]
 pin_row $atb_east M5 south [expr {$atb_centre + 2}] [expr {$gap_east - 1}]
 
-# Ring and scan on the west edge above the SRAM row, ring out on the east edge. Each ring output
-# takes the height of its own ring input (valid and data bit for bit), so that copies abutted
-# east to west join the ring by abutment and no pin touches another net's pin.
+# Ring and scan on the west edge above the SRAM row, ring out on the east edge.
 set low [expr {$sram_height + 2}]
-set ring_names [concat ring_rst_n ring_clk ring_in_valid [bus ring_in_data 0 7]]
-set ring_step [expr {10.0 / [llength $ring_names]}]
-pin_row $ring_names M4 west [expr {$height - 12}] [expr {$height - 2}]
+pin_row [concat ring_rst_n ring_clk ring_in_valid [bus ring_in_data 0 7]] M4 west \
+  [expr {$height - 12}] [expr {$height - 2}]
 pin_row [concat scan_en [bus scan_in 0 15] [bus scan_out 0 15]] M4 west $low [expr {$height - 14}]
-pin_row [concat ring_out_valid [bus ring_out_data 0 7]] M4 east [expr {$height - 12 + 2 * $ring_step}] [expr {$height - 2}]
+pin_row [concat ring_out_valid [bus ring_out_data 0 7]] M4 east [expr {$height - 12}] [expr {$height - 2}]
 
 # SCAN, RULES AND GRID
 source [file join [file dirname [info script]] scan.tcl]
