@@ -53,6 +53,32 @@ foreach inst [$block getInsts] {
   lappend locked $inst
 }
 global_route -start_incremental
+
+# RING OUTPUT PINS
+# Each ring output moves to the height of its own ring input (valid and data bit for bit), so
+# that copies abutted east to west join the ring by abutment and no pin touches another net's
+# pin. The move is made here, because made in the floorplan it sent the placement elsewhere
+# (run R14: 51 tracks over the global-route capacity and -12.5 ps). Only these nets are routed
+# again.
+set ring_pairs {ring_out_valid ring_in_valid}
+for {set bit 0} {$bit < 8} {incr bit} { lappend ring_pairs "ring_out_data\[$bit\]" "ring_in_data\[$bit\]" }
+foreach {output input} $ring_pairs {
+  set bterm [$block findBTerm $output]
+  set old_pin [lindex [$bterm getBPins] 0]
+  set old_box [lindex [$old_pin getBoxes] 0]
+  set in_box [lindex [[lindex [[$block findBTerm $input] getBPins] 0] getBoxes] 0]
+  set layer [$old_box getTechLayer]
+  set x1 [$old_box xMin]
+  set x2 [$old_box xMax]
+  odb::dbBPin_destroy $old_pin
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $layer $x1 [$in_box yMin] $x2 [$in_box yMax]
+  $pin setPlacementStatus FIRM
+  set wire [[$bterm getNet] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO [expr {[llength $ring_pairs] / 2}] ring outputs moved to the heights of their ring inputs"
+
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
