@@ -321,9 +321,11 @@ checks: $(BUILD)/place/trc_top.odb
 # SIGN-OFF
 # Rebuilds the block to GDS and the views, runs the project's own checks, then the whole
 # sign-off run. Each step stops the target on a failure; sign-off's verdict is its last line.
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: gds views views-check checks
 	$(MAKE) xprop scan-sim vt ir-sources-check
-	signoff run signoff/trc.toml --out $(BUILD)/signoff/trc
+	signoff run signoff/trc.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trc
 
 # CONTINUOUS INTEGRATION
 ci:
