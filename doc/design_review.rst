@@ -285,3 +285,70 @@ timing, SO2 the whole sign-off run on it.
      - 58,656 cells and 9,655 um2 at SLOTS 6 (S1). The outline is 492.48 x 103.68 um. The
        routed block holds 78,160 cells and 13,233 um2 of cells, with 53.8% utilization (R3, SO2).
      - met
+
+
+Review of the floorplan at the 55% outline
+==========================================
+
+The floorplan was redesigned for the 55% outline (plan, Floorplan). One reviewer who had no part in it read the
+requirements and the revised Floorplan section, worked the cases below through it, and reported the faults with
+their failing cases. The review came after trials T4 to T7 had been placed and routed and before the production
+runs R13 and R15, whose floorplan follows the fixes. Runs are recorded in the run records (The 55% outline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The band above the SRAM row carries the back end's buses along the block, and its capacity across a cut
+       depends on its height, not on the width. On R11e it peaked at 1,254 wires against 1,336 adjusted tracks at
+       x 191.5 um (94%), M6 over its capacity at 36 of 52 cuts, and the narrower outline leaves the crossings as
+       they are.
+     - serious
+     - The cut count is part of the plan and the run records. The middle gap is no longer held whole for the FIFO
+       and the ATB master, so the back end takes its upper part and spans less of the width. Global routing still
+       ends 4 tracks over, listed in signoff/pending.
+     - T8, R13, R15 (cut count 72 to 86% at the same cuts, 4 tracks over)
+   * - O2
+     - Moving the packer's and the trace buffer's row registers into the middle gap pulls the 256-bit string bus
+       across the gap's edge, about 1,529 nets against 1,336 tracks there (114%).
+     - serious
+     - The row registers stay beside the packer's string stage.
+     - T6 (42 tracks over, -78.1 ps), then not used
+   * - O3
+     - ``HB1xp67`` is 0.216 x 0.27 = 0.0583 um2, not 0.0576 um2, and the SRAM has 74 inputs that need hold cells.
+     - minor
+     - The plan takes the figures from the kit's LEF. The script already reads the cell's size from the library,
+       so the channel stays 3.35 um.
+     - R15 floorplan log
+   * - O4
+     - The keep-out of 0.54 um was called two sites; it is 10 sites of 0.054 um.
+     - minor
+     - Corrected in the plan.
+     - none needed
+   * - O5
+     - The 49,300 um2 limit leaves 58 um2 of cell growth before the outline rounds up a tile.
+     - minor
+     - None. The netlist is frozen and the outline is 49,269 um2.
+     - R15
+   * - O6
+     - The least-gap check left out the ATB pins, 146 pins on M5.
+     - minor
+     - The floorplan script also requires three M5 tracks for every atb pin. The reviewer's count of two pins per
+       M5 strap period does not hold: R11e's 146 pins sat at 0.29 um in a 43.6 um gap and passed DRC and LVS.
+     - R15, and SO8 for the pin pitch
+   * - O7
+     - The free M5 tracks over a pair were counted with the channel's own; over the two macros alone there are 462
+       to 490, so the escape takes about 41% of the vertical tracks above them, not under 40%.
+     - minor
+     - Corrected in the plan.
+     - R15 (detailed routing with no violation)
+
+The reviewer also worked, and found holding: the outline and gap arithmetic, M5 in the channel (43 to 52 free tracks
+against 4 needed), M6 over a macro (492 free tracks against 139 pins), room for the hold cells (1,395 ``HB1xp67``
+a channel against 750 at most), the ATB pin slots, the gap's density (about 18%) and the ring's path of about 380 ps.

@@ -471,3 +471,103 @@ check, written by ``signoff run --record``.
      - 0 (drc deck)
      - SIGNOFF PASS, 28 checks
      - `targets.rst <targets.rst>`_
+   * - T4
+     - 313ac27 plus nothing (trial), new floorplan: channels 3.35 um, gap 107.32 um, 7 threads
+     - final
+     - +6.1 (extracted)
+     - 0
+     - +3.8
+     - 50 tracks, 35 after repair
+     - 0
+     - 81,863 cells, skew 50.6 ps at SS
+     - `outline.rst <outline.rst>`_
+   * - T5
+     - T4 with channels of 6.48 um and a 76.0 um gap, 7 threads
+     - final
+     - +11.0
+     - 0
+     - +8.1
+     - 49, 35
+     - 0
+     - skew 85.4 ps at SS, missed
+     - `outline.rst <outline.rst>`_
+   * - R12
+     - 313ac27, T4 at 8 threads
+     - final
+     - +6.1
+     - 0
+     - +3.8
+     - 50, 35
+     - 0
+     - repeated T4; skew check read while R13 started in the same folder, not repeated
+     - `outline.rst <outline.rst>`_
+   * - T6
+     - T4 with the row registers in the gap and the lane band at 45%
+     - final
+     - -78.1
+     - -13,966
+     - +8.1
+     - 48, 42
+     - 0
+     - worse, dropped
+     - `outline.rst <outline.rst>`_
+   * - T7
+     - T6 with no global-route adjustment on M6
+     - final
+     - -60.9
+     - -17,801
+     - +8.1
+     - 68, 42
+     - 0
+     - worse, dropped
+     - `outline.rst <outline.rst>`_
+   * - T8
+     - T4 with the FIFO and ATB region 14.3 um deep, the rest of the gap open
+     - final
+     - +11.1
+     - 0
+     - +8.0
+     - 6, 4
+     - 0
+     - skew 61.3 ps and clock slew 64.6 ps at SS, missed
+     - `outline.rst <outline.rst>`_
+   * - T9
+     - T8 with the lane band at 45%
+     - final
+     - +10.5
+     - 0
+     - +5.3
+     - 7, 11
+     - 0
+     - worse, dropped
+     - `outline.rst <outline.rst>`_
+   * - R13
+     - T8's commit with the ECO's slew bound and clock-gate swaps
+     - final
+     - +15.6
+     - 0
+     - +8.0
+     - 6, 4
+     - 0
+     - 81,335 cells, skew 56.1 ps at SS, rules clean
+     - `outline.rst <outline.rst>`_
+   * - R14
+     - R13 with the ring outputs moved in the floorplan
+     - final
+     - -12.5
+     - -12.5
+     - +8.0
+     - 82, 51
+     - 0
+     - worse, reverted
+     - `outline.rst <outline.rst>`_
+   * - R15
+     - 3d0c0a1, R13 with the ring outputs moved in the ECO
+     - final, views
+     - +15.6
+     - 0
+     - +8.0
+     - 6, 4
+     - 0
+     - 81,335 cells, skew 56.1, 44.8, 40.3 ps, rules and views checks clean
+     - `outline.rst <outline.rst>`_
