@@ -13,88 +13,133 @@ all, and every instance is the same hardened block (level ``trc``, cell ``trc_to
 what the cluster owner needs to drop the block in. The port behaviour is specified in the interface specification.
 
 
-Outline and pins
-================
+Placement
+=========
 
-The block is a rectangle of 492.48 x 103.68 um (4.75:1), long axis east to west, set at the first synthesis and
-unchanged since the RTL freeze. The block abuts the core on its north edge and the L2 slice on
-its south edge.
+The block is a rectangle of 475.20 x 103.68 um (55 x 12 tiles of 8.64 um) with its origin at the lower left corner
+(0,0). Its long axis runs east to west, the core abuts its north edge and the L2 slice its south edge. Copies are
+placed in orientation R0 only, on the 8.64 um tile, and abut east to west with no gap. A mirrored copy (MY) puts its
+reserved M7 tracks half a pitch (0.032 um) off the pattern and its ring outputs against the neighbour's, which the
+abutment check showed.
+
+The ring joins by abutment: ``ring_out_valid`` and ``ring_out_data[i]`` of one copy meet ``ring_in_valid`` and
+``ring_in_data[i]`` of its east neighbour at the same heights. ``ring_clk`` and ``ring_rst_n`` are not passed on
+and need the cluster's own wiring. Note that ``ring_clk``, ``ring_rst_n`` and the scan ports sit on the west edge,
+which faces the M1 to M5 obstruction of the west neighbour, so on every copy but the westmost of a row they cannot be
+reached by the cluster's router as placed. This is open.
+
+Pins (run R15, from the routed DEF, centre of each pin, every pin 0.024 um wide and 0.084 um deep):
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 10 40 10 40
 
    * - Edge
      - Pins
-     - Placement
+     - Layer
+     - Position (um)
    * - North
-     - ``retire_data[511:0]``, ``retire_stall``, ``core_clk``, ``core_rst_n``
-     - Retire lanes in order from lane 0 at the west end to lane 7 at the east end. ``retire_stall``,
-       ``core_clk`` and ``core_rst_n`` at the centre.
+     - ``retire_data`` lane i (bits 64i to 64i+63), lanes 0 to 3
+     - M5
+     - x = 0.444 to 235.164, lane 0 from 0.444 to 58.428, lane 3 from 177.180 to 235.164
+   * - North
+     - ``core_rst_n``, ``core_clk``, ``retire_stall``
+     - M5
+     - x = 236.604, 237.612, 238.620
+   * - North
+     - ``retire_data`` lanes 4 to 7
+     - M5
+     - x = 240.060 to 474.732, lane 4 from 240.060 to 298.044, lane 7 from 416.748 to 474.732
    * - South
-     - ``atb_valid``, ``atb_data[127:0]``, ``atb_bytes[3:0]``, ``atb_id[6:0]``, ``atb_afready``,
-       ``atb_ready``, ``atb_afvalid``, ``atb_syncreq``, ``atb_clk``, ``atb_rst_n``
-     - In the middle of the edge, in the gap of the SRAM row, facing the L2 slice.
+     - ``atb_data[63:0]``, ``atb_bytes``, ``atb_valid``
+     - M5
+     - x = 185.292 to 235.212
+   * - South
+     - ``atb_ready``, ``atb_afvalid``, ``atb_rst_n``, ``atb_clk``, ``atb_syncreq``, ``atb_afready``
+     - M5
+     - x = 235.932 to 239.244 (``atb_clk`` at 237.948)
+   * - South
+     - ``atb_id``, ``atb_data[127:64]``
+     - M5
+     - x = 239.964 to 289.884
    * - West
-     - ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_clk``, ``ring_rst_n``, ``scan_en``,
-       ``scan_in[15:0]``, ``scan_out[15:0]``
-     - Ring input, its clock and reset, and the scan ports.
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - M4
+     - y = 44.700 to 89.004
+   * - West
+     - ``ring_rst_n``, ``ring_clk``, ``ring_in_valid``, ``ring_in_data[7:0]``
+     - M4
+     - y = 92.124, 93.036, then 93.948 to 101.244
    * - East
      - ``ring_out_valid``, ``ring_out_data[7:0]``
-     - Ring output.
+     - M4
+     - y = 93.948 to 101.244, the heights of the ring inputs
 
-Signals use M1 to M7, and the supply pins are the block's M9 straps.
-
-The SRAM row lies flush with the south edge. The ring enters at the west edge and leaves at the east edge, so
-instances placed side by side chain with short wires between neighbours.
+The abstract obstructs M1 to M5, M8 and M9 over the whole outline and 0.023 um past the north and south edges, so
+neighbours keep every shape on these layers outside the outline. On M6 and M7 only the reserved tracks are open.
 
 
 Reserved tracks
 ===============
 
-Every fifth track of M6 and M7, in one regular pattern over the whole block, is reserved for the cluster's
-core-to-L2 routing. The block puts no shape on these tracks, supply straps included. Both layers have a 64 nm pitch,
-so there is one reserved track every 320 nm. That is about 1,420 vertical M7 tracks across the width, for wires
-between the core and the L2 slice, and about 315 horizontal M6 tracks across the height. The phase of the pattern
-on each layer is set by the block's rule script, and the LEF abstract shows the reserved tracks open. The cluster's
-router may use them without touching the block.
+Every fifth track of M6 and M7 is reserved for the cluster's core-to-L2 routing, and the block puts no shape on
+them, supply straps included. On R15 that is 324 tracks on M6 and 1,485 on M7. The pattern continues across copies
+only in R0 on the 8.64 um tile. In the abstract the M6 and M7 obstructions carry a design rule width of 0.032 um,
+because without it the kit's spacing table asks 0.072 um to the merged obstruction, which no opening gives.
 
-In the abstract the M6 and M7 obstructions carry a design rule width of 0.032 um, one track, because the block draws
-nothing wider on these layers. Without it the kit's spacing table asks 0.072 um between a wire and the merged
-obstruction, which no opening gives. The openings also continue one period past the die edges, so the M7 obstruction
-stops 0.032 um short of the east edge. That leaves room for the next copy's first reserved track, which lies 0.016 um
-inside its west edge.
+Two checks can be run on the cluster from a checkout of this repository:
 
-``make abutment-check`` places two copies of the abstract east to west on the 8.64 um tile and routes a straight net
-along every reserved track over them. With R11e's abstract cut this way, all 324 M6 and 3,078 M7 nets route straight
-on their own tracks with no violation on them. A copy mirrored about the vertical axis (MY) puts its reserved M7
-tracks half a pitch (0.032 um) off the pattern, so all 1,539 of them are closed to the cluster's wires.
-``make cluster-rules DEF=routed.def`` runs the manufacturability rules report on any routed DEF or database.
+- ``make abutment-check`` places two copies of the abstract east to west on the tile and routes a straight net
+  along every reserved track over them. ``ABUT_LEF`` names the abstract, ``ABUT_ORIENT`` turns the second copy and
+  ``ABUT_SHIFT`` moves it east (um).
+- ``make cluster-rules DEF=routed.def`` runs the manufacturability rules report on any routed DEF, or on a
+  database (``DEF=routed.odb``), which is written out as DEF first.
+
+Both read the kit from ``FLOW_HOME`` and write under ``build/cluster``.
 
 
 Power
 =====
 
-The block's supply pins are its M9 straps, 82 for each of VDD and VSS, 2.0 um wide with 1.0 um between them, in
-VSS and VDD pairs every 6.0 um centred on the block. They run north to south over the whole height and continue
-into the core and the L2 slice, so the cluster's grid joins them at the block's north and south edges. M8 and M9
+The supply pins are the M9 straps, 79 for each of VDD and VSS on R15, 2.0 um wide, in VSS and VDD pairs every
+6.0 um. The first VSS strap is centred at x = 2.1 um and the last VDD strap at 473.1 um, so the pattern is centred
+on the block. Because 475.20 um is not a whole number of 6.0 um pitches, the pattern moves by 1.2 um from one copy
+to the next, and the cluster's grid must land on each copy's own straps. The straps run the whole height and are
+fed only at their north and south ends, where the cluster's grid must reach every strap of every copy. M8 and M9
 inside the block carry power only.
 
-The static IR budget of 2% per rail is shared because the drops add.
-
 =======================================================  ======  ===============
-Share                                                    Budget  At 0.7 V (TT)
+IR share per rail                                        Budget  At 0.7 V (TT)
 =======================================================  ======  ===============
 Cluster, from its sources to the block's edges           1%      7 mV
 Block, from both ends of every M9 strap to its cells     1%      7 mV
 =======================================================  ======  ===============
 
-The block's share is met with sources at both ends of every M9 strap and with every SRAM taken as active at 3 mW
-(60 mW for the 20 macros). The cluster must therefore hold its own drop within 1% up to the north and south ends of
-every M9 strap of every instance. The block's total power at the sustained workload is 184.7 mW at TT by sign-off's
-power check on run R11e (SO8), with each SRAM counted at its Liberty power plus 3 mW. Because sign-off adds the
-3 mW to each SRAM's own Liberty power, rather than taking 3 mW per active SRAM as the specification does, the
-block's IR figure is an upper bound on the specification's case.
+The block's power at TT with the sustained workload of the testbench is 184.67 mW per copy (sign-off run SO8 on
+R11e). Its static IR drop was 0.82% on VDD and 0.76% on VSS in the same run. That figure is an upper bound on the
+specification's case, because sign-off counts each SRAM at its Liberty power plus 3 mW where the specification
+takes 3 mW per active SRAM.
+
+
+Clock insertion delay
+=====================
+
+The cluster balances each clock against the block's insertion delay, from the clock pin to the register and SRAM
+clock pins (run R15, skew script, extracted wires).
+
+=========  ==========  ============  ============  ============
+Corner     Clock       Min (ps)      Mean (ps)     Max (ps)
+=========  ==========  ============  ============  ============
+SS         core_clk    331.9         354.2         388.1
+SS         atb_clk     276.9         282.1         285.9
+SS         ring_clk    387.9         398.6         403.7
+TT         core_clk    246.9         263.7         291.7
+TT         atb_clk     201.6         207.9         212.4
+TT         ring_clk    295.3         300.9         307.1
+FF         core_clk    198.4         212.6         238.6
+FF         atb_clk     158.8         166.3         171.1
+FF         ring_clk    242.5         245.3         251.9
+=========  ==========  ============  ============  ============
 
 
 Timing at the ports
@@ -102,7 +147,7 @@ Timing at the ports
 
 Port budgets are external delays counted from the mean arrival of the clock at the block's registers, not from
 the clock pin. The cluster times its side against the block's mean insertion delay, which the Liberty views carry
-(on run R11e, 398 ps at SS, 293 ps at TT and 234 ps at FF over all core_clk sinks, from the skew report). Setup uncertainty is 3% of the period and hold uncertainty 8 ps.
+(see Clock insertion delay). Setup uncertainty is 3% of the period and hold uncertainty 8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +200,14 @@ synchronizes each of them itself. Each reset alone has one outcome, whatever tra
   The ring master should repeat frames after a ring reset.
 
 
+Scan
+====
+
+The block has 16 scan chains of 1,176 or 1,177 flops, with 2 lockup latches where chains cross clock domains
+(run R15). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 100 MHz with all three clock pins
+driven in phase and ``scan_en`` at 1.
+
+
 Register ring addressing
 ========================
 
@@ -167,6 +220,8 @@ are addressed by position, so all 96 instances are identical and need no strap o
 - Every node delays every byte by 2 ``ring_clk`` cycles. With the 96 trace nodes alone, a frame returns to the
   master 192 cycles (1.92 us) after it left.
 - Register ID (address 0x00) reads 0xC7, which lets the master check which positions hold a trace encoder.
+- Every copy comes out of reset with ATBID (address 0x02) at 0x10, so the ring master must write a distinct ATB
+  ID into each position before it sets CTRL.ENABLE. A ring reset sets ATBID back to 0x10.
 
 The frame format and the register map are in the interface specification.
 
