@@ -134,6 +134,15 @@ views check passes: every port of the five timing models within 0.21% of its per
 pins, size and origin equal to the netlist, DEF and GDS, and two abutted copies route all 324 M6 and 2,970 M7
 reserved-track wires straight with the nine ring pairs joined and no router violation.
 
+Pictures of R15, drawn by ``make picture CONGESTION_STAGE=route``: the routing stage's overflowing gcell edges
+(``congestion_r15.png``) and the core_clk tree (``clock_r15.png``).
+
+.. image:: congestion_r15.png
+   :width: 100%
+
+.. image:: clock_r15.png
+   :width: 100%
+
 Not run or still open
 ---------------------
 
