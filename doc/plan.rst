@@ -381,7 +381,7 @@ pin escape. The pins at three M5 tracks each need 21 um. So 38.6 um is the least
 if the gap is narrower. The rest of the gap is open to the back end.
 
 The packer's row register and the trace buffer's row register stay beside the packer's string stage. In the gap they
-would pull the 256-bit string bus across the busiest cuts of the band above the row (trial T6, below).
+would pull the 256-bit string bus across the busiest cuts of the band above the row (trial T6 in the run records, The 55% outline).
 
 Placement
 ---------
