@@ -165,334 +165,322 @@ committed = "views/trc_top_shift_ff.lib"
 # scripts/ir_sources.py from the placed DEF (make ir-sources); make ir-sources-check compares them.
 [power]
 sources.VDD = [
-  ["M9", 4.740, -0.009],
-  ["M9", 4.740, 103.689],
-  ["M9", 10.740, -0.009],
-  ["M9", 10.740, 103.689],
-  ["M9", 16.740, -0.009],
-  ["M9", 16.740, 103.689],
-  ["M9", 22.740, -0.009],
-  ["M9", 22.740, 103.689],
-  ["M9", 28.740, -0.009],
-  ["M9", 28.740, 103.689],
-  ["M9", 34.740, -0.009],
-  ["M9", 34.740, 103.689],
-  ["M9", 40.740, -0.009],
-  ["M9", 40.740, 103.689],
-  ["M9", 46.740, -0.009],
-  ["M9", 46.740, 103.689],
-  ["M9", 52.740, -0.009],
-  ["M9", 52.740, 103.689],
-  ["M9", 58.740, -0.009],
-  ["M9", 58.740, 103.689],
-  ["M9", 64.740, -0.009],
-  ["M9", 64.740, 103.689],
-  ["M9", 70.740, -0.009],
-  ["M9", 70.740, 103.689],
-  ["M9", 76.740, -0.009],
-  ["M9", 76.740, 103.689],
-  ["M9", 82.740, -0.009],
-  ["M9", 82.740, 103.689],
-  ["M9", 88.740, -0.009],
-  ["M9", 88.740, 103.689],
-  ["M9", 94.740, -0.009],
-  ["M9", 94.740, 103.689],
-  ["M9", 100.740, -0.009],
-  ["M9", 100.740, 103.689],
-  ["M9", 106.740, -0.009],
-  ["M9", 106.740, 103.689],
-  ["M9", 112.740, -0.009],
-  ["M9", 112.740, 103.689],
-  ["M9", 118.740, -0.009],
-  ["M9", 118.740, 103.689],
-  ["M9", 124.740, -0.009],
-  ["M9", 124.740, 103.689],
-  ["M9", 130.740, -0.009],
-  ["M9", 130.740, 103.689],
-  ["M9", 136.740, -0.009],
-  ["M9", 136.740, 103.689],
-  ["M9", 142.740, -0.009],
-  ["M9", 142.740, 103.689],
-  ["M9", 148.740, -0.009],
-  ["M9", 148.740, 103.689],
-  ["M9", 154.740, -0.009],
-  ["M9", 154.740, 103.689],
-  ["M9", 160.740, -0.009],
-  ["M9", 160.740, 103.689],
-  ["M9", 166.740, -0.009],
-  ["M9", 166.740, 103.689],
-  ["M9", 172.740, -0.009],
-  ["M9", 172.740, 103.689],
-  ["M9", 178.740, -0.009],
-  ["M9", 178.740, 103.689],
-  ["M9", 184.740, -0.009],
-  ["M9", 184.740, 103.689],
-  ["M9", 190.740, -0.009],
-  ["M9", 190.740, 103.689],
-  ["M9", 196.740, -0.009],
-  ["M9", 196.740, 103.689],
-  ["M9", 202.740, -0.009],
-  ["M9", 202.740, 103.689],
-  ["M9", 208.740, -0.009],
-  ["M9", 208.740, 103.689],
-  ["M9", 214.740, -0.009],
-  ["M9", 214.740, 103.689],
-  ["M9", 220.740, -0.009],
-  ["M9", 220.740, 103.689],
-  ["M9", 226.740, -0.009],
-  ["M9", 226.740, 103.689],
-  ["M9", 232.740, -0.009],
-  ["M9", 232.740, 103.689],
-  ["M9", 238.740, -0.009],
-  ["M9", 238.740, 103.689],
-  ["M9", 244.740, -0.009],
-  ["M9", 244.740, 103.689],
-  ["M9", 250.740, -0.009],
-  ["M9", 250.740, 103.689],
-  ["M9", 256.740, -0.009],
-  ["M9", 256.740, 103.689],
-  ["M9", 262.740, -0.009],
-  ["M9", 262.740, 103.689],
-  ["M9", 268.740, -0.009],
-  ["M9", 268.740, 103.689],
-  ["M9", 274.740, -0.009],
-  ["M9", 274.740, 103.689],
-  ["M9", 280.740, -0.009],
-  ["M9", 280.740, 103.689],
-  ["M9", 286.740, -0.009],
-  ["M9", 286.740, 103.689],
-  ["M9", 292.740, -0.009],
-  ["M9", 292.740, 103.689],
-  ["M9", 298.740, -0.009],
-  ["M9", 298.740, 103.689],
-  ["M9", 304.740, -0.009],
-  ["M9", 304.740, 103.689],
-  ["M9", 310.740, -0.009],
-  ["M9", 310.740, 103.689],
-  ["M9", 316.740, -0.009],
-  ["M9", 316.740, 103.689],
-  ["M9", 322.740, -0.009],
-  ["M9", 322.740, 103.689],
-  ["M9", 328.740, -0.009],
-  ["M9", 328.740, 103.689],
-  ["M9", 334.740, -0.009],
-  ["M9", 334.740, 103.689],
-  ["M9", 340.740, -0.009],
-  ["M9", 340.740, 103.689],
-  ["M9", 346.740, -0.009],
-  ["M9", 346.740, 103.689],
-  ["M9", 352.740, -0.009],
-  ["M9", 352.740, 103.689],
-  ["M9", 358.740, -0.009],
-  ["M9", 358.740, 103.689],
-  ["M9", 364.740, -0.009],
-  ["M9", 364.740, 103.689],
-  ["M9", 370.740, -0.009],
-  ["M9", 370.740, 103.689],
-  ["M9", 376.740, -0.009],
-  ["M9", 376.740, 103.689],
-  ["M9", 382.740, -0.009],
-  ["M9", 382.740, 103.689],
-  ["M9", 388.740, -0.009],
-  ["M9", 388.740, 103.689],
-  ["M9", 394.740, -0.009],
-  ["M9", 394.740, 103.689],
-  ["M9", 400.740, -0.009],
-  ["M9", 400.740, 103.689],
-  ["M9", 406.740, -0.009],
-  ["M9", 406.740, 103.689],
-  ["M9", 412.740, -0.009],
-  ["M9", 412.740, 103.689],
-  ["M9", 418.740, -0.009],
-  ["M9", 418.740, 103.689],
-  ["M9", 424.740, -0.009],
-  ["M9", 424.740, 103.689],
-  ["M9", 430.740, -0.009],
-  ["M9", 430.740, 103.689],
-  ["M9", 436.740, -0.009],
-  ["M9", 436.740, 103.689],
-  ["M9", 442.740, -0.009],
-  ["M9", 442.740, 103.689],
-  ["M9", 448.740, -0.009],
-  ["M9", 448.740, 103.689],
-  ["M9", 454.740, -0.009],
-  ["M9", 454.740, 103.689],
-  ["M9", 460.740, -0.009],
-  ["M9", 460.740, 103.689],
-  ["M9", 466.740, -0.009],
-  ["M9", 466.740, 103.689],
-  ["M9", 472.740, -0.009],
-  ["M9", 472.740, 103.689],
-  ["M9", 478.740, -0.009],
-  ["M9", 478.740, 103.689],
-  ["M9", 484.740, -0.009],
-  ["M9", 484.740, 103.689],
-  ["M9", 490.740, -0.009],
-  ["M9", 490.740, 103.689],
+  ["M9", 5.100, -0.009],
+  ["M9", 5.100, 103.689],
+  ["M9", 11.100, -0.009],
+  ["M9", 11.100, 103.689],
+  ["M9", 17.100, -0.009],
+  ["M9", 17.100, 103.689],
+  ["M9", 23.100, -0.009],
+  ["M9", 23.100, 103.689],
+  ["M9", 29.100, -0.009],
+  ["M9", 29.100, 103.689],
+  ["M9", 35.100, -0.009],
+  ["M9", 35.100, 103.689],
+  ["M9", 41.100, -0.009],
+  ["M9", 41.100, 103.689],
+  ["M9", 47.100, -0.009],
+  ["M9", 47.100, 103.689],
+  ["M9", 53.100, -0.009],
+  ["M9", 53.100, 103.689],
+  ["M9", 59.100, -0.009],
+  ["M9", 59.100, 103.689],
+  ["M9", 65.100, -0.009],
+  ["M9", 65.100, 103.689],
+  ["M9", 71.100, -0.009],
+  ["M9", 71.100, 103.689],
+  ["M9", 77.100, -0.009],
+  ["M9", 77.100, 103.689],
+  ["M9", 83.100, -0.009],
+  ["M9", 83.100, 103.689],
+  ["M9", 89.100, -0.009],
+  ["M9", 89.100, 103.689],
+  ["M9", 95.100, -0.009],
+  ["M9", 95.100, 103.689],
+  ["M9", 101.100, -0.009],
+  ["M9", 101.100, 103.689],
+  ["M9", 107.100, -0.009],
+  ["M9", 107.100, 103.689],
+  ["M9", 113.100, -0.009],
+  ["M9", 113.100, 103.689],
+  ["M9", 119.100, -0.009],
+  ["M9", 119.100, 103.689],
+  ["M9", 125.100, -0.009],
+  ["M9", 125.100, 103.689],
+  ["M9", 131.100, -0.009],
+  ["M9", 131.100, 103.689],
+  ["M9", 137.100, -0.009],
+  ["M9", 137.100, 103.689],
+  ["M9", 143.100, -0.009],
+  ["M9", 143.100, 103.689],
+  ["M9", 149.100, -0.009],
+  ["M9", 149.100, 103.689],
+  ["M9", 155.100, -0.009],
+  ["M9", 155.100, 103.689],
+  ["M9", 161.100, -0.009],
+  ["M9", 161.100, 103.689],
+  ["M9", 167.100, -0.009],
+  ["M9", 167.100, 103.689],
+  ["M9", 173.100, -0.009],
+  ["M9", 173.100, 103.689],
+  ["M9", 179.100, -0.009],
+  ["M9", 179.100, 103.689],
+  ["M9", 185.100, -0.009],
+  ["M9", 185.100, 103.689],
+  ["M9", 191.100, -0.009],
+  ["M9", 191.100, 103.689],
+  ["M9", 197.100, -0.009],
+  ["M9", 197.100, 103.689],
+  ["M9", 203.100, -0.009],
+  ["M9", 203.100, 103.689],
+  ["M9", 209.100, -0.009],
+  ["M9", 209.100, 103.689],
+  ["M9", 215.100, -0.009],
+  ["M9", 215.100, 103.689],
+  ["M9", 221.100, -0.009],
+  ["M9", 221.100, 103.689],
+  ["M9", 227.100, -0.009],
+  ["M9", 227.100, 103.689],
+  ["M9", 233.100, -0.009],
+  ["M9", 233.100, 103.689],
+  ["M9", 239.100, -0.009],
+  ["M9", 239.100, 103.689],
+  ["M9", 245.100, -0.009],
+  ["M9", 245.100, 103.689],
+  ["M9", 251.100, -0.009],
+  ["M9", 251.100, 103.689],
+  ["M9", 257.100, -0.009],
+  ["M9", 257.100, 103.689],
+  ["M9", 263.100, -0.009],
+  ["M9", 263.100, 103.689],
+  ["M9", 269.100, -0.009],
+  ["M9", 269.100, 103.689],
+  ["M9", 275.100, -0.009],
+  ["M9", 275.100, 103.689],
+  ["M9", 281.100, -0.009],
+  ["M9", 281.100, 103.689],
+  ["M9", 287.100, -0.009],
+  ["M9", 287.100, 103.689],
+  ["M9", 293.100, -0.009],
+  ["M9", 293.100, 103.689],
+  ["M9", 299.100, -0.009],
+  ["M9", 299.100, 103.689],
+  ["M9", 305.100, -0.009],
+  ["M9", 305.100, 103.689],
+  ["M9", 311.100, -0.009],
+  ["M9", 311.100, 103.689],
+  ["M9", 317.100, -0.009],
+  ["M9", 317.100, 103.689],
+  ["M9", 323.100, -0.009],
+  ["M9", 323.100, 103.689],
+  ["M9", 329.100, -0.009],
+  ["M9", 329.100, 103.689],
+  ["M9", 335.100, -0.009],
+  ["M9", 335.100, 103.689],
+  ["M9", 341.100, -0.009],
+  ["M9", 341.100, 103.689],
+  ["M9", 347.100, -0.009],
+  ["M9", 347.100, 103.689],
+  ["M9", 353.100, -0.009],
+  ["M9", 353.100, 103.689],
+  ["M9", 359.100, -0.009],
+  ["M9", 359.100, 103.689],
+  ["M9", 365.100, -0.009],
+  ["M9", 365.100, 103.689],
+  ["M9", 371.100, -0.009],
+  ["M9", 371.100, 103.689],
+  ["M9", 377.100, -0.009],
+  ["M9", 377.100, 103.689],
+  ["M9", 383.100, -0.009],
+  ["M9", 383.100, 103.689],
+  ["M9", 389.100, -0.009],
+  ["M9", 389.100, 103.689],
+  ["M9", 395.100, -0.009],
+  ["M9", 395.100, 103.689],
+  ["M9", 401.100, -0.009],
+  ["M9", 401.100, 103.689],
+  ["M9", 407.100, -0.009],
+  ["M9", 407.100, 103.689],
+  ["M9", 413.100, -0.009],
+  ["M9", 413.100, 103.689],
+  ["M9", 419.100, -0.009],
+  ["M9", 419.100, 103.689],
+  ["M9", 425.100, -0.009],
+  ["M9", 425.100, 103.689],
+  ["M9", 431.100, -0.009],
+  ["M9", 431.100, 103.689],
+  ["M9", 437.100, -0.009],
+  ["M9", 437.100, 103.689],
+  ["M9", 443.100, -0.009],
+  ["M9", 443.100, 103.689],
+  ["M9", 449.100, -0.009],
+  ["M9", 449.100, 103.689],
+  ["M9", 455.100, -0.009],
+  ["M9", 455.100, 103.689],
+  ["M9", 461.100, -0.009],
+  ["M9", 461.100, 103.689],
+  ["M9", 467.100, -0.009],
+  ["M9", 467.100, 103.689],
+  ["M9", 473.100, -0.009],
+  ["M9", 473.100, 103.689],
 ]
 sources.VSS = [
-  ["M9", 1.740, -0.009],
-  ["M9", 1.740, 103.689],
-  ["M9", 7.740, -0.009],
-  ["M9", 7.740, 103.689],
-  ["M9", 13.740, -0.009],
-  ["M9", 13.740, 103.689],
-  ["M9", 19.740, -0.009],
-  ["M9", 19.740, 103.689],
-  ["M9", 25.740, -0.009],
-  ["M9", 25.740, 103.689],
-  ["M9", 31.740, -0.009],
-  ["M9", 31.740, 103.689],
-  ["M9", 37.740, -0.009],
-  ["M9", 37.740, 103.689],
-  ["M9", 43.740, -0.009],
-  ["M9", 43.740, 103.689],
-  ["M9", 49.740, -0.009],
-  ["M9", 49.740, 103.689],
-  ["M9", 55.740, -0.009],
-  ["M9", 55.740, 103.689],
-  ["M9", 61.740, -0.009],
-  ["M9", 61.740, 103.689],
-  ["M9", 67.740, -0.009],
-  ["M9", 67.740, 103.689],
-  ["M9", 73.740, -0.009],
-  ["M9", 73.740, 103.689],
-  ["M9", 79.740, -0.009],
-  ["M9", 79.740, 103.689],
-  ["M9", 85.740, -0.009],
-  ["M9", 85.740, 103.689],
-  ["M9", 91.740, -0.009],
-  ["M9", 91.740, 103.689],
-  ["M9", 97.740, -0.009],
-  ["M9", 97.740, 103.689],
-  ["M9", 103.740, -0.009],
-  ["M9", 103.740, 103.689],
-  ["M9", 109.740, -0.009],
-  ["M9", 109.740, 103.689],
-  ["M9", 115.740, -0.009],
-  ["M9", 115.740, 103.689],
-  ["M9", 121.740, -0.009],
-  ["M9", 121.740, 103.689],
-  ["M9", 127.740, -0.009],
-  ["M9", 127.740, 103.689],
-  ["M9", 133.740, -0.009],
-  ["M9", 133.740, 103.689],
-  ["M9", 139.740, -0.009],
-  ["M9", 139.740, 103.689],
-  ["M9", 145.740, -0.009],
-  ["M9", 145.740, 103.689],
-  ["M9", 151.740, -0.009],
-  ["M9", 151.740, 103.689],
-  ["M9", 157.740, -0.009],
-  ["M9", 157.740, 103.689],
-  ["M9", 163.740, -0.009],
-  ["M9", 163.740, 103.689],
-  ["M9", 169.740, -0.009],
-  ["M9", 169.740, 103.689],
-  ["M9", 175.740, -0.009],
-  ["M9", 175.740, 103.689],
-  ["M9", 181.740, -0.009],
-  ["M9", 181.740, 103.689],
-  ["M9", 187.740, -0.009],
-  ["M9", 187.740, 103.689],
-  ["M9", 193.740, -0.009],
-  ["M9", 193.740, 103.689],
-  ["M9", 199.740, -0.009],
-  ["M9", 199.740, 103.689],
-  ["M9", 205.740, -0.009],
-  ["M9", 205.740, 103.689],
-  ["M9", 211.740, -0.009],
-  ["M9", 211.740, 103.689],
-  ["M9", 217.740, -0.009],
-  ["M9", 217.740, 103.689],
-  ["M9", 223.740, -0.009],
-  ["M9", 223.740, 103.689],
-  ["M9", 229.740, -0.009],
-  ["M9", 229.740, 103.689],
-  ["M9", 235.740, -0.009],
-  ["M9", 235.740, 103.689],
-  ["M9", 241.740, -0.009],
-  ["M9", 241.740, 103.689],
-  ["M9", 247.740, -0.009],
-  ["M9", 247.740, 103.689],
-  ["M9", 253.740, -0.009],
-  ["M9", 253.740, 103.689],
-  ["M9", 259.740, -0.009],
-  ["M9", 259.740, 103.689],
-  ["M9", 265.740, -0.009],
-  ["M9", 265.740, 103.689],
-  ["M9", 271.740, -0.009],
-  ["M9", 271.740, 103.689],
-  ["M9", 277.740, -0.009],
-  ["M9", 277.740, 103.689],
-  ["M9", 283.740, -0.009],
-  ["M9", 283.740, 103.689],
-  ["M9", 289.740, -0.009],
-  ["M9", 289.740, 103.689],
-  ["M9", 295.740, -0.009],
-  ["M9", 295.740, 103.689],
-  ["M9", 301.740, -0.009],
-  ["M9", 301.740, 103.689],
-  ["M9", 307.740, -0.009],
-  ["M9", 307.740, 103.689],
-  ["M9", 313.740, -0.009],
-  ["M9", 313.740, 103.689],
-  ["M9", 319.740, -0.009],
-  ["M9", 319.740, 103.689],
-  ["M9", 325.740, -0.009],
-  ["M9", 325.740, 103.689],
-  ["M9", 331.740, -0.009],
-  ["M9", 331.740, 103.689],
-  ["M9", 337.740, -0.009],
-  ["M9", 337.740, 103.689],
-  ["M9", 343.740, -0.009],
-  ["M9", 343.740, 103.689],
-  ["M9", 349.740, -0.009],
-  ["M9", 349.740, 103.689],
-  ["M9", 355.740, -0.009],
-  ["M9", 355.740, 103.689],
-  ["M9", 361.740, -0.009],
-  ["M9", 361.740, 103.689],
-  ["M9", 367.740, -0.009],
-  ["M9", 367.740, 103.689],
-  ["M9", 373.740, -0.009],
-  ["M9", 373.740, 103.689],
-  ["M9", 379.740, -0.009],
-  ["M9", 379.740, 103.689],
-  ["M9", 385.740, -0.009],
-  ["M9", 385.740, 103.689],
-  ["M9", 391.740, -0.009],
-  ["M9", 391.740, 103.689],
-  ["M9", 397.740, -0.009],
-  ["M9", 397.740, 103.689],
-  ["M9", 403.740, -0.009],
-  ["M9", 403.740, 103.689],
-  ["M9", 409.740, -0.009],
-  ["M9", 409.740, 103.689],
-  ["M9", 415.740, -0.009],
-  ["M9", 415.740, 103.689],
-  ["M9", 421.740, -0.009],
-  ["M9", 421.740, 103.689],
-  ["M9", 427.740, -0.009],
-  ["M9", 427.740, 103.689],
-  ["M9", 433.740, -0.009],
-  ["M9", 433.740, 103.689],
-  ["M9", 439.740, -0.009],
-  ["M9", 439.740, 103.689],
-  ["M9", 445.740, -0.009],
-  ["M9", 445.740, 103.689],
-  ["M9", 451.740, -0.009],
-  ["M9", 451.740, 103.689],
-  ["M9", 457.740, -0.009],
-  ["M9", 457.740, 103.689],
-  ["M9", 463.740, -0.009],
-  ["M9", 463.740, 103.689],
-  ["M9", 469.740, -0.009],
-  ["M9", 469.740, 103.689],
-  ["M9", 475.740, -0.009],
-  ["M9", 475.740, 103.689],
-  ["M9", 481.740, -0.009],
-  ["M9", 481.740, 103.689],
-  ["M9", 487.740, -0.009],
-  ["M9", 487.740, 103.689],
+  ["M9", 2.100, -0.009],
+  ["M9", 2.100, 103.689],
+  ["M9", 8.100, -0.009],
+  ["M9", 8.100, 103.689],
+  ["M9", 14.100, -0.009],
+  ["M9", 14.100, 103.689],
+  ["M9", 20.100, -0.009],
+  ["M9", 20.100, 103.689],
+  ["M9", 26.100, -0.009],
+  ["M9", 26.100, 103.689],
+  ["M9", 32.100, -0.009],
+  ["M9", 32.100, 103.689],
+  ["M9", 38.100, -0.009],
+  ["M9", 38.100, 103.689],
+  ["M9", 44.100, -0.009],
+  ["M9", 44.100, 103.689],
+  ["M9", 50.100, -0.009],
+  ["M9", 50.100, 103.689],
+  ["M9", 56.100, -0.009],
+  ["M9", 56.100, 103.689],
+  ["M9", 62.100, -0.009],
+  ["M9", 62.100, 103.689],
+  ["M9", 68.100, -0.009],
+  ["M9", 68.100, 103.689],
+  ["M9", 74.100, -0.009],
+  ["M9", 74.100, 103.689],
+  ["M9", 80.100, -0.009],
+  ["M9", 80.100, 103.689],
+  ["M9", 86.100, -0.009],
+  ["M9", 86.100, 103.689],
+  ["M9", 92.100, -0.009],
+  ["M9", 92.100, 103.689],
+  ["M9", 98.100, -0.009],
+  ["M9", 98.100, 103.689],
+  ["M9", 104.100, -0.009],
+  ["M9", 104.100, 103.689],
+  ["M9", 110.100, -0.009],
+  ["M9", 110.100, 103.689],
+  ["M9", 116.100, -0.009],
+  ["M9", 116.100, 103.689],
+  ["M9", 122.100, -0.009],
+  ["M9", 122.100, 103.689],
+  ["M9", 128.100, -0.009],
+  ["M9", 128.100, 103.689],
+  ["M9", 134.100, -0.009],
+  ["M9", 134.100, 103.689],
+  ["M9", 140.100, -0.009],
+  ["M9", 140.100, 103.689],
+  ["M9", 146.100, -0.009],
+  ["M9", 146.100, 103.689],
+  ["M9", 152.100, -0.009],
+  ["M9", 152.100, 103.689],
+  ["M9", 158.100, -0.009],
+  ["M9", 158.100, 103.689],
+  ["M9", 164.100, -0.009],
+  ["M9", 164.100, 103.689],
+  ["M9", 170.100, -0.009],
+  ["M9", 170.100, 103.689],
+  ["M9", 176.100, -0.009],
+  ["M9", 176.100, 103.689],
+  ["M9", 182.100, -0.009],
+  ["M9", 182.100, 103.689],
+  ["M9", 188.100, -0.009],
+  ["M9", 188.100, 103.689],
+  ["M9", 194.100, -0.009],
+  ["M9", 194.100, 103.689],
+  ["M9", 200.100, -0.009],
+  ["M9", 200.100, 103.689],
+  ["M9", 206.100, -0.009],
+  ["M9", 206.100, 103.689],
+  ["M9", 212.100, -0.009],
+  ["M9", 212.100, 103.689],
+  ["M9", 218.100, -0.009],
+  ["M9", 218.100, 103.689],
+  ["M9", 224.100, -0.009],
+  ["M9", 224.100, 103.689],
+  ["M9", 230.100, -0.009],
+  ["M9", 230.100, 103.689],
+  ["M9", 236.100, -0.009],
+  ["M9", 236.100, 103.689],
+  ["M9", 242.100, -0.009],
+  ["M9", 242.100, 103.689],
+  ["M9", 248.100, -0.009],
+  ["M9", 248.100, 103.689],
+  ["M9", 254.100, -0.009],
+  ["M9", 254.100, 103.689],
+  ["M9", 260.100, -0.009],
+  ["M9", 260.100, 103.689],
+  ["M9", 266.100, -0.009],
+  ["M9", 266.100, 103.689],
+  ["M9", 272.100, -0.009],
+  ["M9", 272.100, 103.689],
+  ["M9", 278.100, -0.009],
+  ["M9", 278.100, 103.689],
+  ["M9", 284.100, -0.009],
+  ["M9", 284.100, 103.689],
+  ["M9", 290.100, -0.009],
+  ["M9", 290.100, 103.689],
+  ["M9", 296.100, -0.009],
+  ["M9", 296.100, 103.689],
+  ["M9", 302.100, -0.009],
+  ["M9", 302.100, 103.689],
+  ["M9", 308.100, -0.009],
+  ["M9", 308.100, 103.689],
+  ["M9", 314.100, -0.009],
+  ["M9", 314.100, 103.689],
+  ["M9", 320.100, -0.009],
+  ["M9", 320.100, 103.689],
+  ["M9", 326.100, -0.009],
+  ["M9", 326.100, 103.689],
+  ["M9", 332.100, -0.009],
+  ["M9", 332.100, 103.689],
+  ["M9", 338.100, -0.009],
+  ["M9", 338.100, 103.689],
+  ["M9", 344.100, -0.009],
+  ["M9", 344.100, 103.689],
+  ["M9", 350.100, -0.009],
+  ["M9", 350.100, 103.689],
+  ["M9", 356.100, -0.009],
+  ["M9", 356.100, 103.689],
+  ["M9", 362.100, -0.009],
+  ["M9", 362.100, 103.689],
+  ["M9", 368.100, -0.009],
+  ["M9", 368.100, 103.689],
+  ["M9", 374.100, -0.009],
+  ["M9", 374.100, 103.689],
+  ["M9", 380.100, -0.009],
+  ["M9", 380.100, 103.689],
+  ["M9", 386.100, -0.009],
+  ["M9", 386.100, 103.689],
+  ["M9", 392.100, -0.009],
+  ["M9", 392.100, 103.689],
+  ["M9", 398.100, -0.009],
+  ["M9", 398.100, 103.689],
+  ["M9", 404.100, -0.009],
+  ["M9", 404.100, 103.689],
+  ["M9", 410.100, -0.009],
+  ["M9", 410.100, 103.689],
+  ["M9", 416.100, -0.009],
+  ["M9", 416.100, 103.689],
+  ["M9", 422.100, -0.009],
+  ["M9", 422.100, 103.689],
+  ["M9", 428.100, -0.009],
+  ["M9", 428.100, 103.689],
+  ["M9", 434.100, -0.009],
+  ["M9", 434.100, 103.689],
+  ["M9", 440.100, -0.009],
+  ["M9", 440.100, 103.689],
+  ["M9", 446.100, -0.009],
+  ["M9", 446.100, 103.689],
+  ["M9", 452.100, -0.009],
+  ["M9", 452.100, 103.689],
+  ["M9", 458.100, -0.009],
+  ["M9", 458.100, 103.689],
+  ["M9", 464.100, -0.009],
+  ["M9", 464.100, 103.689],
+  ["M9", 470.100, -0.009],
+  ["M9", 470.100, 103.689],
 ]
