@@ -229,7 +229,7 @@ The frame format and the register map are in the interface specification.
 Hand-off views
 ==============
 
-``make views`` builds the views below into ``build/views`` from the routed block of run R11e. Each timing
+``make views`` builds the views below into ``build/views`` from the routed block of run R15. Each timing
 model comes from a session with one mode and one corner loaded. The abstract and the five timing models are
 also committed in ``views/``, each headed by the make target and script that wrote it. ``make views-commit``
 copies rebuilt ones there, and sign-off's rebuilt check fails while a committed view differs from the rebuilt
@@ -244,29 +244,29 @@ one.
      - State
    * - GDS
      - Merged layout of the routed block (``trc_top.gds``)
-     - built (R11e)
+     - built (R15)
    * - LEF abstract
-     - Outline, pins, obstructions, with the 324 reserved M6 and 1,539 reserved M7 tracks cut open and checked
+     - Outline, pins, obstructions, with the 324 reserved M6 and 1,485 reserved M7 tracks cut open and checked
        against the routed DEF (``trc_top.lef``)
-     - built and committed (R11e)
+     - built and committed (R15)
    * - Liberty, functional mode
      - Timing models at SS, TT and FF (``trc_top_func_ss.lib``, ``trc_top_func_tt.lib``,
        ``trc_top_func_ff.lib``)
-     - built and committed (R11e)
+     - built and committed (R15)
    * - Liberty, scan shift
      - Timing models at SS and FF with the shift constraints (``trc_top_shift_ss.lib``,
        ``trc_top_shift_ff.lib``)
-     - built and committed (R11e)
+     - built and committed (R15)
    * - Netlist
      - Routed gate-level Verilog (``trc_top.v``)
-     - built (R11e)
+     - built (R15)
    * - SPEF
      - Extracted parasitics of the routed block, one file a corner from the kit's single RC set
-     - built (R11e)
+     - built (R15)
    * - SDC
      - Both modes' constraints as written by the timer, without ``set_driving_cell`` (``trc_top.sdc`` and
        ``trc_top_shift.sdc``)
-     - built (R11e)
+     - built (R15)
    * - Rule scripts
      - ``flow/rules.tcl``, which makes the manufacturability rules (padding, reserved tracks, clock layers) from
        the kit
@@ -291,13 +291,13 @@ Every arc is on the rising edge. The clock tree delay that the models give at ze
 =========  ================  ================  ================
 Corner     core_clk (ps)     atb_clk (ps)      ring_clk (ps)
 =========  ================  ================  ================
-SS         322.2 to 387.3    272.0 to 334.8    308.8 to 329.1
-TT         239.6 to 289.0    202.1 to 259.8    233.5 to 253.4
-FF         192.9 to 234.3    161.0 to 218.1    190.4 to 209.9
+SS         283.8 to 351.1    233.2 to 252.8    337.8 to 363.1
+TT         213.8 to 266.2    173.2 to 189.9    260.3 to 279.4
+FF         173.2 to 219.5    137.8 to 154.6    215.3 to 231.3
 =========  ================  ================  ================
 
 These are the model's own figures, not the spread over every sink. At SS the routed tree reaches the
-core_clk registers from 306.1 to 406.6 ps.
+core_clk registers from 331.9 to 388.1 ps.
 
 Views check
 -----------
@@ -313,26 +313,26 @@ origin agree. It takes under a minute.
 Two differences between a model and the flat block are taken out before the comparison:
 
 - Port budgets count from a register of the block near the mean clock arrival, which the top cannot name. The
-  model's slack is therefore moved by that register's arrival (281.6 to 382.0 ps at SS). The cluster must add
+  model's slack is therefore moved by that register's arrival (231.2 to 381.2 ps at SS). The cluster must add
   the block's own insertion delay to its budgets in the same way.
 - Bounds that ignore clock latency (the resets and scan ports in the functional mode, the functional ports in
   shift) see no latency in the block, while the model's arc counts the insertion delay to the register. The
-  model's slack is moved by that register's arrival, up to 388.1 ps at SS. At the top, such a bound
+  model's slack is moved by that register's arrival, up to 381.2 ps at SS. At the top, such a bound
   read against the models is that much too optimistic.
 
-On run R11e every model passed:
+On run R15 every model passed:
 
 =============  ==========  ===================  =========================  ======================
 Mode, corner   Checks      Worst difference     Port                       Share of the period
 =============  ==========  ===================  =========================  ======================
-func SS        1,201       -1.48 ps             ``atb_data[118]`` hold     0.12% of atb_clk
-func TT        1,201       -1.11 ps             ``atb_data[127]`` hold     0.09% of atb_clk
-func FF        1,201       -0.77 ps             ``atb_data[70]`` hold      0.06% of atb_clk
-shift SS       650         -1.44 ps             ``ring_out_valid`` setup   0.01% of 10 ns
-shift FF       650         -9.65 ps             ``atb_ready`` setup        0.10% of 10 ns
+func SS        1,207       -0.49 ps             ``scan_out[10]`` setup     0.07% of core_clk
+func TT        1,207       -0.54 ps             ``scan_out[14]`` setup     0.08% of core_clk
+func FF        1,207       -0.58 ps             ``ring_rst_n`` setup       0.08% of core_clk
+shift SS       656         -5.36 ps             ``atb_ready`` setup        0.05% of 10 ns
+shift FF       656         -20.74 ps            ``atb_ready`` setup        0.21% of 10 ns
 =============  ==========  ===================  =========================  ======================
 
-The abstract passed all nine pin and outline checks, with 878 pin shapes on the same boxes in the LEF, the DEF
+The abstract passed all nine pin and outline checks, with 872 pin shapes on the same boxes in the LEF, the DEF
 and the GDS.
 
 Notes for the cluster:
@@ -340,8 +340,8 @@ Notes for the cluster:
 - The timing models leave out exceptions given with ``-through`` or ``-to``. Two such exceptions bound the
   ``scan_out`` ports. The same SDC at the top applies them again, and the check then finds the ``scan_out``
   slacks within 0.7 ps of the block's.
-- Timed without drivers, the worst hold is +13.8, +11.6 and +3.6 ps at SS, TT and FF in the functional mode,
-  and +1.2 ps at SS and -6.7 ps at FF in shift, at ``scan_in[2]`` (run R11e). Port hold depends on the
+- Timed without drivers, the worst hold is +16.3, +10.9 and +8.0 ps at SS, TT and FF in the functional mode,
+  and +14.8 ps at SS and +8.0 ps at FF in shift (run R15). Port hold depends on the
   cluster's own drivers, which the models' hold arcs let it time. With the specification's ``BUFx4`` drivers,
   sign-off meets hold in both modes.
 - The abstract's obstruction reaches 0.023 um past the die at the north and south edges.
