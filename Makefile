@@ -242,19 +242,25 @@ views-check: $(BUILD)/views/reserved.rpt scripts/liberty_slack_check.py scripts/
 	[ $$failed -eq 0 ] || { echo "VIEWS CHECK FAIL"; exit 1; }; echo "VIEWS CHECK PASS"
 
 # CLUSTER CHECKS
-# Both read what is there and rebuild nothing. The abutment check places two copies of the
-# abstract east to west on the tile and routes a straight net along every reserved M6 and M7
-# track over them. ABUT_ORIENT turns the second copy and ABUT_SHIFT moves it east, in microns.
+# All three read what is there and rebuild nothing. The abutment check places two copies of
+# the abstract east to west on the tile and routes a straight net along every reserved M6 and
+# M7 track over them. ABUT_ORIENT turns the second copy and ABUT_SHIFT moves it east, in microns.
+# The edge access check places the copies ACCESS_GAP microns apart, routes the ring across the
+# gap and every other west-edge pin of the east copy to a pin on the north die edge above the
+# gap, and checks that each net joins its pins.
 # The rules report takes any routed DEF, or a database (DEF=routed.odb) that the
 # place-and-route tool writes out as DEF first, and reads the kit from FLOW_HOME.
 ABUT_LEF ?= $(BUILD)/views/trc_top.lef
 ABUT_DIR ?= $(BUILD)/cluster/abutment
 ABUT_ORIENT ?= R0
 ABUT_SHIFT ?= 0
+ACCESS_LEF ?= $(BUILD)/views/trc_top.lef
+ACCESS_DIR ?= $(BUILD)/cluster/access
+ACCESS_GAP ?= 8.64
 RULES_DIR ?= $(BUILD)/cluster/rules
 CLUSTER_TIMEOUT_S ?= 900
 
-.PHONY: abutment-check cluster-rules
+.PHONY: abutment-check edge-access-check cluster-rules
 
 abutment-check:
 	@mkdir -p $(ABUT_DIR)
@@ -267,6 +273,19 @@ abutment-check:
 	    echo "ABUT FAIL routing session ended with status $$status (124 is the time limit)"; exit 1; }
 	@python3 scripts/abutment_check.py $(ABUT_DIR)/abutment.def $(ABUT_LEF) --log $(ABUT_DIR)/abutment.log \
 	  --drc $(ABUT_DIR)/drc.rpt > $(ABUT_DIR)/abutment.rpt; status=$$?; cat $(ABUT_DIR)/abutment.rpt; exit $$status
+
+edge-access-check:
+	@mkdir -p $(ACCESS_DIR)
+	@rm -f $(ACCESS_DIR)/edge_access.def $(ACCESS_DIR)/drc.rpt $(ACCESS_DIR)/edge_access.rpt
+	@test -r $(ACCESS_LEF) || { echo "ACCESS FAIL cannot read $(ACCESS_LEF)"; exit 1; }
+	@ACCESS_LEF=$(ACCESS_LEF) ACCESS_DIR=$(ACCESS_DIR) ACCESS_GAP=$(ACCESS_GAP) \
+	  timeout $(CLUSTER_TIMEOUT_S) $(PNR) scripts/edge_access.tcl > $(ACCESS_DIR)/edge_access.log 2>&1; \
+	  status=$$?; grep '^ACCESS' $(ACCESS_DIR)/edge_access.log | grep -v '^ACCESS reached'; \
+	  [ $$status -eq 0 ] || { sed '/^\t/d' $(ACCESS_DIR)/edge_access.log | tail -15; \
+	    echo "ACCESS FAIL routing session ended with status $$status (124 is the time limit)"; exit 1; }
+	@python3 scripts/edge_access_check.py $(ACCESS_DIR)/edge_access.def $(ACCESS_LEF) --log $(ACCESS_DIR)/edge_access.log \
+	  --drc $(ACCESS_DIR)/drc.rpt > $(ACCESS_DIR)/edge_access.rpt; status=$$?; cat $(ACCESS_DIR)/edge_access.rpt; \
+	  [ $$status -eq 0 ] && echo "ACCESS PASS gap $(ACCESS_GAP) um" || { echo "ACCESS FAIL gap $(ACCESS_GAP) um"; exit 1; }
 
 cluster-rules:
 	@mkdir -p $(RULES_DIR)

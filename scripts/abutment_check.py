@@ -204,11 +204,11 @@ def covered(intervals, low, high):
 
 
 # ROUTER RESULT
-def router_violations(log_path, report_path):
+def router_violations(log_path, report_path, prefix='ABUT'):
     count = None
     with open(log_path) as handle:
         for line in handle:
-            match = re.match(r'^ABUT detailed route violations: (\d+)\s*$', line)
+            match = re.match(rf'^{prefix} detailed route violations: (\d+)\s*$', line)
             if match:
                 count = int(match.group(1))
     if count is None:
