@@ -216,8 +216,9 @@ views-commit: $(BUILD)/views/reserved.rpt
 # VIEWS CHECK
 # Every port's setup and hold slack from each timing model, as the only cell of a top with the
 # same SDC, against the routed block's at the same mode and corner. Then the abstract's pins,
-# size and origin against the netlist, the routed DEF and the GDS, and two abutted copies of
-# the abstract with a wire on every reserved track (CLUSTER CHECKS).
+# size and origin against the netlist, the routed DEF and the GDS, two abutted copies of the
+# abstract with a wire on every reserved track, and two copies a gap apart with the east
+# copy's west-edge pins routed through the gap (CLUSTER CHECKS).
 VIEWS_CHECK := $(BUILD)/views/check
 
 views-check: $(BUILD)/views/reserved.rpt scripts/liberty_slack_check.py scripts/lef_pin_check.py flow/port_slack.tcl
@@ -239,6 +240,7 @@ views-check: $(BUILD)/views/reserved.rpt scripts/liberty_slack_check.py scripts/
 	  $(BUILD)/views/trc_top.gds > $(VIEWS_CHECK)/lef_pins.rpt; \
 	[ $$? -eq 0 ] || failed=1; cat $(VIEWS_CHECK)/lef_pins.rpt; \
 	$(MAKE) --no-print-directory abutment-check || failed=1; \
+	$(MAKE) --no-print-directory edge-access-check || failed=1; \
 	[ $$failed -eq 0 ] || { echo "VIEWS CHECK FAIL"; exit 1; }; echo "VIEWS CHECK PASS"
 
 # CLUSTER CHECKS

@@ -271,6 +271,33 @@ def main():
     checks += 1
     failures += not ok
 
+    # Ring pairs as straight wires at the height of their pins.
+    bent = []
+    for net, terminals in sorted(connections.items()):
+        if any(component == 'PIN' for component, _ in terminals) or len(terminals) != 2:
+            continue
+        heights = set()
+        for component, pin in terminals:
+            x, y, orient = copies[component]
+            heights |= {(layer, placed(box, (x, y), size, orient, units)[1::2]) for layer, box in lef_pins[pin]}
+        try:
+            route = design['nets'].get(net, ([], ''))[1]
+            shapes = route_shapes(route, widths, units) if route else []
+        except (ValueError, IndexError, TypeError, Unreadable) as error:
+            bent.append(f'{net}: cannot read: {error}')
+            continue
+        if len(heights) != 1 or not shapes or \
+                any((layer, box[1::2]) not in heights or kind != 'wire' for layer, box, kind in shapes):
+            bent.append(f'{net}: {len(shapes)} shapes, pins at {sorted(heights)}')
+    ring_nets = sum(1 for terminals in connections.values() if all(component != 'PIN' for component, _ in terminals))
+    ok = not bent and ring_nets > 0
+    print(f"{'PASS' if ok else 'FAIL'} ring: {ring_nets - len(bent)} of {ring_nets} pairs joined by one straight wire "
+          f"at the height of their pins")
+    for line in bent[:10]:
+        print(f'  {line}')
+    checks += 1
+    failures += not ok
+
     ok = violations == 0
     print(f"{'PASS' if ok else 'FAIL'} router violations: {violations}")
     for (kind, layer, sources), count in kinds.most_common(10):
