@@ -18,15 +18,36 @@ Placement
 
 The block is a rectangle of 475.20 x 103.68 um (55 x 12 tiles of 8.64 um) with its origin at the lower left corner
 (0,0). Its long axis runs east to west, the core abuts its north edge and the L2 slice its south edge. Copies are
-placed in orientation R0 only, on the 8.64 um tile, and abut east to west with no gap. A mirrored copy (MY) puts its
-reserved M7 tracks half a pitch (0.032 um) off the pattern and its ring outputs against the neighbour's, which the
-abutment check showed.
+placed in orientation R0 only, on the 8.64 um tile. Copies that sit side by side in a row must keep a gap of whole
+tiles between them, at least one tile (8.64 um), so that the reserved-track pattern goes on across the gap. A
+mirrored copy (MY) puts its reserved M7 tracks half a pitch (0.032 um) off the pattern and its ring outputs against
+the neighbour's, which the abutment check showed.
 
-The ring joins by abutment: ``ring_out_valid`` and ``ring_out_data[i]`` of one copy meet ``ring_in_valid`` and
-``ring_in_data[i]`` of its east neighbour at the same heights. ``ring_clk`` and ``ring_rst_n`` are not passed on
-and need the cluster's own wiring. Note that ``ring_clk``, ``ring_rst_n`` and the scan ports sit on the west edge,
-which faces the M1 to M5 obstruction of the west neighbour, so on every copy but the westmost of a row they cannot be
-reached by the cluster's router as placed. This is open.
+The ring joins across the gap. ``ring_out_valid`` and ``ring_out_data[i]`` of one copy sit at the same heights as
+``ring_in_valid`` and ``ring_in_data[i]`` of its east neighbour, so each pair is joined by a straight M4 wire.
+``ring_clk`` and ``ring_rst_n`` are not passed on and need the cluster's own wiring. They and the scan ports sit on
+the west edge, which would face the M1 to M5 obstruction of the west neighbour if the copies abutted. The cluster
+reaches them from the north through the gap.
+
+The edge access check (``make edge-access-check``) shows that one tile is enough and that abutted copies fail. It
+places two copies of the abstract ``ACCESS_GAP`` apart, routes the nine ring pairs across the gap, and routes the
+other 35 west-edge pins of the east copy (``ring_clk``, ``ring_rst_n``, ``scan_en``, ``scan_in[15:0]`` and
+``scan_out[15:0]``) to M5 pins on the north die edge above the gap. The reserved M6 and M7 tracks are kept free over
+the whole die. The check passes only if every net joins its pins and the router reports no violation. On R15's
+abstract we got:
+
+==================  ====================  ===========  ===================  ==========  ======
+Gap                 M5 tracks in the gap  Nets joined  Ring pairs straight  Violations  Result
+==================  ====================  ===========  ===================  ==========  ======
+0 (abutted)         0, too few for 35     not routed   not routed           none read   FAIL
+8.64 um (1 tile)    179                   44 of 44     9 of 9               0           PASS
+17.28 um (2 tiles)  359                   44 of 44     9 of 9               0           PASS
+==================  ====================  ===========  ===================  ==========  ======
+
+With no gap, global routing finds no track across the west neighbour's edge to the 35 pins, and the routing
+session ends with an error. A run that let global routing overflow went on to detailed routing and left 184
+violations after 243 s, shorts and end-of-line keep-outs against the obstructions among them. At one tile the
+routing session takes under a second and the whole check under two seconds.
 
 Pins (run R15, from the routed DEF, centre of each pin, every pin 0.024 um wide and 0.084 um deep):
 
@@ -87,15 +108,22 @@ them, supply straps included. On R15 that is 324 tracks on M6 and 1,485 on M7. T
 only in R0 on the 8.64 um tile. In the abstract the M6 and M7 obstructions carry a design rule width of 0.032 um,
 because without it the kit's spacing table asks 0.072 um to the merged obstruction, which no opening gives.
 
-Two checks can be run on the cluster from a checkout of this repository:
+Three checks can be run on the cluster from a checkout of this repository:
 
-- ``make abutment-check`` places two copies of the abstract east to west on the tile and routes a straight net
-  along every reserved track over them. ``ABUT_LEF`` names the abstract, ``ABUT_ORIENT`` turns the second copy and
-  ``ABUT_SHIFT`` moves it east (um).
+- ``make abutment-check`` places two copies of the abstract east to west on the tile, abutted, and routes a straight
+  net along every reserved track over them. ``ABUT_LEF`` names the abstract, ``ABUT_ORIENT`` turns the second copy
+  and ``ABUT_SHIFT`` moves it east (um). With ``ABUT_SHIFT=8.64``, the one-tile gap of the placement rule, all 324 M6
+  and 2,997 M7 reserved-track wires over the copies and the gap route straight with no router violation (R15).
+  Note that its ring count only counts the nine ring nets and does not look at their shapes, which the edge access
+  check does.
+- ``make edge-access-check`` places two copies ``ACCESS_GAP`` apart (um, 8.64 by default) and routes the ring and
+  the west-edge pins of the east copy through the gap, as described under Placement. ``ACCESS_LEF`` names the
+  abstract.
 - ``make cluster-rules DEF=routed.def`` runs the manufacturability rules report on any routed DEF, or on a
   database (``DEF=routed.odb``), which is written out as DEF first.
 
-Both read the kit from ``FLOW_HOME`` and write under ``build/cluster``.
+All three read the kit from ``FLOW_HOME`` and write under ``build/cluster``. ``make views-check`` runs the abutment
+and edge access checks.
 
 
 Power
