@@ -239,8 +239,10 @@ views-check: $(BUILD)/views/reserved.rpt scripts/liberty_slack_check.py scripts/
 	python3 scripts/lef_pin_check.py $(BUILD)/views/committed/trc_top.lef $(BUILD)/views/trc_top.v $(VIEWS_DEF) \
 	  $(BUILD)/views/trc_top.gds > $(VIEWS_CHECK)/lef_pins.rpt; \
 	[ $$? -eq 0 ] || failed=1; cat $(VIEWS_CHECK)/lef_pins.rpt; \
-	$(MAKE) --no-print-directory abutment-check || failed=1; \
-	$(MAKE) --no-print-directory edge-access-check || failed=1; \
+	$(MAKE) --no-print-directory abutment-check ABUT_LEF=$(BUILD)/views/committed/trc_top.lef || failed=1; \
+	$(MAKE) --no-print-directory abutment-check ABUT_LEF=$(BUILD)/views/committed/trc_top.lef \
+	  ABUT_SHIFT=$(ACCESS_GAP) ABUT_DIR=$(BUILD)/cluster/abutment_gap || failed=1; \
+	$(MAKE) --no-print-directory edge-access-check ACCESS_LEF=$(BUILD)/views/committed/trc_top.lef || failed=1; \
 	[ $$failed -eq 0 ] || { echo "VIEWS CHECK FAIL"; exit 1; }; echo "VIEWS CHECK PASS"
 
 # CLUSTER CHECKS
@@ -250,13 +252,15 @@ views-check: $(BUILD)/views/reserved.rpt scripts/liberty_slack_check.py scripts/
 # The edge access check places the copies ACCESS_GAP microns apart, routes the ring across the
 # gap and every other west-edge pin of the east copy to a pin on the north die edge above the
 # gap, and checks that each net joins its pins.
-# The rules report takes any routed DEF, or a database (DEF=routed.odb) that the
-# place-and-route tool writes out as DEF first, and reads the kit from FLOW_HOME.
-ABUT_LEF ?= $(BUILD)/views/trc_top.lef
+# Both read the committed abstract unless told otherwise, and views-check gives them the rebuilt
+# one, abutted and at the gap of the placement rule. The rules report takes any routed DEF, or a
+# database (DEF=routed.odb) that the place-and-route tool writes out as DEF first, and reads the
+# kit from FLOW_HOME.
+ABUT_LEF ?= views/trc_top.lef
 ABUT_DIR ?= $(BUILD)/cluster/abutment
 ABUT_ORIENT ?= R0
 ABUT_SHIFT ?= 0
-ACCESS_LEF ?= $(BUILD)/views/trc_top.lef
+ACCESS_LEF ?= views/trc_top.lef
 ACCESS_DIR ?= $(BUILD)/cluster/access
 ACCESS_GAP ?= 8.64
 RULES_DIR ?= $(BUILD)/cluster/rules
