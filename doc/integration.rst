@@ -119,11 +119,19 @@ Three checks can be run on the cluster from a checkout of this repository:
 - ``make edge-access-check`` places two copies ``ACCESS_GAP`` apart (um, 8.64 by default) and routes the ring and
   the west-edge pins of the east copy through the gap, as described under Placement. ``ACCESS_LEF`` names the
   abstract.
-- ``make cluster-rules DEF=routed.def`` runs the manufacturability rules report on any routed DEF, or on a
-  database (``DEF=routed.odb``), which is written out as DEF first.
+- ``make cluster-rules DEF=routed.def`` runs the manufacturability rules report (``scripts/rules_report.py``, with
+  the rules that ``flow/rules.tcl`` makes from the kit) on any routed DEF, or on a database (``DEF=routed.odb``),
+  which is written out as DEF first.
 
-All three read the kit from ``FLOW_HOME`` and write under ``build/cluster``. ``make views-check`` runs the abutment
-and edge access checks.
+They need Python 3, the place-and-route tool named in the tools notes of the repository (``tools/README.rst``) and
+the ASAP7 kit of the flow installation under ``FLOW_HOME`` (``/opt/orfs/flow`` unless set). The two placement
+checks read the committed abstract ``views/trc_top.lef`` unless ``ABUT_LEF`` or ``ACCESS_LEF`` names another, so
+they run on a fresh clone with no build. All three write under ``build/cluster`` and exit with a non-zero status
+on any failure. A pass ends in ``6 passed, 0 failed`` for the abutment check, ``ACCESS PASS gap 8.64 um`` for the
+edge access check and ``4 passed, 0 failed`` for the rules report. On R15 they took 3 s, 2 s and about 75 s (a
+218 MB DEF). Each routing or rules session is stopped after ``CLUSTER_TIMEOUT_S`` (900 s), which a DEF of the
+whole cluster may need raised. ``make views-check`` runs the abutment check with the copies abutted and one tile
+apart, and the edge access check, on the rebuilt abstract.
 
 
 Power
@@ -131,8 +139,9 @@ Power
 
 The supply pins are the M9 straps, 79 for each of VDD and VSS on R15, 2.0 um wide, in VSS and VDD pairs every
 6.0 um. The first VSS strap is centred at x = 2.1 um and the last VDD strap at 473.1 um, so the pattern is centred
-on the block. Because 475.20 um is not a whole number of 6.0 um pitches, the pattern moves by 1.2 um from one copy
-to the next, and the cluster's grid must land on each copy's own straps. The straps run the whole height and are
+on the block. Because the copy pitch is not a whole number of 6.0 um pitches, the pattern moves from one copy to
+the next by the copy pitch modulo 6.0 um, 3.84 um with the one-tile gap (483.84 um pitch), and the cluster's grid
+must land on each copy's own straps. The straps run the whole height and are
 fed only at their north and south ends, where the cluster's grid must reach every strap of every copy. M8 and M9
 inside the block carry power only.
 
@@ -147,6 +156,21 @@ The block's power at TT with the sustained workload of the testbench is 184.67 m
 R11e). Its static IR drop was 0.82% on VDD and 0.76% on VSS in the same run. That figure is an upper bound on the
 specification's case, because sign-off counts each SRAM at its Liberty power plus 3 mW where the specification
 takes 3 mW per active SRAM.
+
+
+Estimates
+=========
+
+The SRAM macro (``fakeram_256x64``) has only a typical timing and power view, which is used at every corner with a
+10% derate. Every figure that rests on it is therefore an estimate:
+
+- the setup and hold slack of paths into and out of the 20 SRAMs at SS and FF, and the hold cells in the SRAM pin
+  channels that were sized to them;
+- the SRAM clock pins' arrivals in the skew and insertion delay figures, whose load comes from the same view;
+- the power per copy and the static IR drop, which count each SRAM at its Liberty power plus 3 mW.
+
+Figures that do not involve the SRAM, such as the port budgets, the register-to-register paths and the scan shift
+timing, come from the kit's SS, TT and FF cell views.
 
 
 Clock insertion delay
@@ -297,7 +321,7 @@ one.
      - built (R15)
    * - Rule scripts
      - ``flow/rules.tcl``, which makes the manufacturability rules (padding, reserved tracks, clock layers) from
-       the kit
+       the kit, and ``scripts/rules_report.py``, which reports them on a routed DEF (``make cluster-rules``)
      - in the repository
 
 Timing models
