@@ -344,11 +344,12 @@ checks: $(BUILD)/place/trc_top.odb
 	python3 scripts/floorplan_check.py $(BUILD)/place/trc_top.def
 
 # SIGN-OFF
-# Rebuilds the block to GDS and the views, runs the project's own checks, then the whole
-# sign-off run. Each step stops the target on a failure; sign-off's verdict is its last line.
+# Rebuilds the block to GDS and the views with its skew and rules reports, runs the project's
+# own checks, then the whole sign-off run. Each step stops the target on a failure, and
+# sign-off's verdict is its last line.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: gds views views-check checks
+signoff: final gds views views-check checks
 	$(MAKE) xprop scan-sim vt ir-sources-check
 	signoff run signoff/trc.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trc
 
