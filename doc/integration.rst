@@ -152,8 +152,9 @@ Cluster, from its sources to the block's edges           1%      7 mV
 Block, from both ends of every M9 strap to its cells     1%      7 mV
 =======================================================  ======  ===============
 
-The block's power at TT with the sustained workload of the testbench is 184.67 mW per copy (sign-off run SO8 on
-R11e). Its static IR drop was 0.82% on VDD and 0.76% on VSS in the same run. That figure is an upper bound on the
+The block's power at TT with the sustained workload of the testbench (``+test=workload +seed=1``, all three clocks at
+their functional periods) is 184.01 mW per copy, 140.67 mW of it in the SRAMs (sign-off run SO9 on R15). Its static
+IR drop was 0.95% on VDD and 0.81% on VSS in the same run, fed from both ends of every M9 strap. That figure is an upper bound on the
 specification's case, because sign-off counts each SRAM at its Liberty power plus 3 mW where the specification
 takes 3 mW per active SRAM.
 

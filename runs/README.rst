@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Figures are at the SS corner, with ideal clocks
 up to placement and extracted wires from R3 on, unless the row says otherwise. Hold is the
 worst hold slack at FF. Area is the placed standard-cell area, without the SRAMs. Stages not
-reached are left empty. ``signoff.csv`` holds the figures of run SO8 for sign-off's record
+reached are left empty. ``signoff.csv`` holds the figures of run SO9 for sign-off's record
 check, written by ``signoff run --record``.
 
 .. list-table::
@@ -570,4 +570,15 @@ check, written by ``signoff run --record``.
      - 6, 4
      - 0
      - 81,335 cells, skew 56.1, 44.8, 40.3 ps, rules and views checks clean
+     - `outline.rst <outline.rst>`_
+   * - SO9
+     - d20f834, clean clone, ``make signoff SIGNOFF_FLAGS=--record THREADS=8``: the flow (R15 again), views,
+       views check, own checks and the whole sign-off run
+     - sign-off
+     - +23.7
+     - 0
+     - +6.1
+     - 6, 4
+     - 0 (drc deck)
+     - SIGNOFF PASS, 28 checks, 13,377 um2 of cells
      - `outline.rst <outline.rst>`_

@@ -143,15 +143,57 @@ Pictures of R15, drawn by ``make picture CONGESTION_STAGE=route``: the routing s
 .. image:: clock_r15.png
    :width: 100%
 
+Sign-off on the 55% outline: SO9
+--------------------------------
+
+SO9 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean clone of d20f834, which holds R15's flow and
+the IR feed points of the new outline. The flow rebuilt R15 exactly (the routed DEF is the same byte for byte),
+then the views, the views check, the project's checks (density, floorplan, scan chains, four-state reset, scan
+shift, SLVT share, IR feed points) and the whole sign-off run. It took 67 minutes, 50 of them in sign-off. It
+ends SIGNOFF PASS with 28 checks, and its figures replace SO8's in ``signoff.csv``.
+
+=============================  ==================  ==================
+Figure                         SO8 (R11e, 492 um)  SO9 (R15, 475 um)
+=============================  ==================  ==================
+Setup slack, SS                +20.7 ps            +23.7 ps
+Hold slack, FF                 +5.8 ps             +6.1 ps
+core_clk port skew, SS         met, not kept       31.8 ps (limit 34.5)
+Power at TT, workload          184.67 mW           184.01 mW
+Static IR drop, VDD and VSS    0.82%, 0.76%        0.95%, 0.81%
+Cell area                      13,445 um2          13,377 um2
+Die area                       51,060 um2          49,269 um2
+Wire length                    1.258 m             1.164 m
+=============================  ==================  ==================
+
+The IR drop rose with the narrower outline, since 79 strap pairs now feed the same power where 82 did. Its worst
+point on VDD is at an SRAM clock buffer of column group 0 (6.67 mV), under the 1% limit, and it remains an upper
+bound because sign-off adds 3 mW to each SRAM's Liberty power. Sign-off's summary, as printed::
+
+    PASS  rebuilt      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  power        5 of 5 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  goals        2 of 2 items passed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   antenna      the kit has no antenna rules
+    SIGNOFF PASS trc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The lock is not compared in a clone outside the project's own working folder, as in CI. ``signoff lock`` in the
+working folder compares it. ``make signoff`` at d20f834 did not build the final skew and rules reports, since it
+asked only for the database. The DEF is the one that R15's reports were made from, and ``make signoff`` now
+builds them too (8f1252f).
+
 Not run or still open
 ---------------------
 
-- No whole sign-off run has been made on R15, and no clean-checkout ``make signoff``. SO8 on R11e is the last
-  SIGNOFF PASS, on the wider outline.
-- The equivalence checker was not run on R15's netlist in this session; CI runs it.
 - The abutment check places copies with no gap. The west edge's M4 pins other than the ring's (``ring_clk``,
   ``ring_rst_n`` and the scan ports) then face the west neighbour's obstructions, so the cluster cannot reach them
-  between abutted copies. The check does not test this.
+  between abutted copies. The check does not test this. Since then the integration notes ask for a gap of at least
+  one tile between copies side by side, and the edge access check shows that the pins are reached through it.
 
 - Global routing still ends 4 tracks over in T8 and R13, and signoff/pending keeps the row with that figure.
 - R12's final skew check read 98.7 ps at SS while R13 started in the same build folder. T4, from the same commit,
