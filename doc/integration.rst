@@ -49,6 +49,11 @@ session ends with an error. A run that let global routing overflow went on to de
 violations after 243 s, shorts and end-of-line keep-outs against the obstructions among them. At one tile the
 routing session takes under a second and the whole check under two seconds.
 
+The check routed the gap with nothing else in it. The cluster therefore keeps the one-tile gap free of cells, and
+of M1 to M5 shapes other than the wires to these pins, unless it repeats the check with its own content. At the
+east and west ends of a row the same holds for the tile next to the block's west edge, and the east edge needs
+room only for the ring's output wires.
+
 Pins (run R15, from the routed DEF, centre of each pin, every pin 0.024 um wide and 0.084 um deep):
 
 .. list-table::
