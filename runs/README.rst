@@ -582,3 +582,23 @@ check, written by ``signoff run --record``.
      - 0 (drc deck)
      - SIGNOFF PASS, 28 checks, 13,377 um2 of cells
      - `outline.rst <outline.rst>`_
+   * - REL1
+     - fc74b75 (v1.0), fresh clone, ``make signoff THREADS=8``
+     - sign-off
+     - +23.7
+     - 0
+     - +6.1
+     - 6, 4
+     - 0 (drc deck)
+     - SIGNOFF PASS, 30 checks, lock and SO9's record compared
+     - `outline.rst <outline.rst>`_
+   * - REL2
+     - fc74b75 (v1.0), ``signoff run --release`` in REL1's clone
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     - SIGNOFF PASS with the release bars, 30 checks
+     - `outline.rst <outline.rst>`_

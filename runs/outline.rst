@@ -187,6 +187,33 @@ working folder compares it. ``make signoff`` at d20f834 did not build the final 
 asked only for the database. The DEF is the one that R15's reports were made from, and ``make signoff`` now
 builds them too (8f1252f).
 
+Release 1.0: REL1 and REL2
+--------------------------
+
+The release commit is fc74b75, which holds SO9's flow and record, the edge access check and the notes on it. A
+fresh clone of it in the project's working folder, with an empty build folder, ran ``make signoff THREADS=8``
+(REL1, 61 minutes). The flow rebuilt R15 again (the routed DEF and the skew report are the same byte for byte).
+Every project check passed, the views check now with the abutment check at the one-tile gap and the edge access
+check, and sign-off ended SIGNOFF PASS with 30 checks. Beside SO9's 28, it compared the lock (2 of 2 items) and
+SO9's record (17 of 17 figures equal). In the same clone, ``signoff run signoff/trc.toml --release --out
+build/signoff/release`` followed (REL2)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 106 of the die's 528 windows; --seed draws others
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS trc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+REL2 took about 40 minutes, and its report marks the run as a release run with nothing left out. Note that sign-off's
+DRC deck runs on a sample of the die's windows in every run (106 of 528 here, as in SO9 and REL1), so DRC
+is passed on that sample and not on every window.
+
+On a second clean clone of fc74b75, ``.ci/run`` with an empty home folder passed 13 of 13 steps in 27 minutes
+(1,640 s of steps).
+
 Not run or still open
 ---------------------
 
