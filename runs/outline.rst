@@ -167,7 +167,7 @@ Wire length                    1.258 m             1.164 m
 
 The IR drop rose with the narrower outline, since 79 strap pairs now feed the same power where 82 did. Its worst
 point on VDD is at an SRAM clock buffer of column group 0 (6.67 mV), under the 1% limit, and it remains an upper
-bound because sign-off adds 3 mW to each SRAM's Liberty power. Sign-off's summary, as printed::
+bound because sign-off adds 3 mW to each SRAM's Liberty power. Lines of sign-off's summary::
 
     PASS  rebuilt      6 of 6 items passed
     PASS  lvs          7 of 7 items passed
@@ -178,7 +178,6 @@ bound because sign-off adds 3 mW to each SRAM's Liberty power. Sign-off's summar
     PASS  clocks       22 of 22 items passed
     PASS  routing      5 of 5 items passed
     PASS  goals        2 of 2 items passed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     SIGNOFF PASS trc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
