@@ -86,20 +86,48 @@ model-test: $(MODEL_TEST)
 	$(MODEL_TEST) +verilator+quiet > $(MODEL_BUILD)/run.log 2>&1; tail -n 3 $(MODEL_BUILD)/run.log
 	@test "$$(tail -n 1 $(MODEL_BUILD)/run.log)" = "MODEL PASS"
 
-# RUN COUNTER UNIT TEST
-# UNIT_RLC names the coder under test, so a changed copy can be tried against the same test. Verilator's own
-# closing lines begin with a dash and are not read.
+# RUN COUNTER AND SLOT UNIT TESTS
+# UNIT_RLC and UNIT_SLOT name the modules under test, so a changed copy can be tried against the same tests. Each
+# test's stamp lists its sources by name and hash, so a test is built again when another copy is named.
+# Verilator's own closing lines begin with a dash and are not read.
 UNIT_BUILD ?= build/unit
 UNIT_RLC ?= rtl/trc_rlc.sv
-UNIT_TEST := $(UNIT_BUILD)/trc_rlc_wrap_tb
+UNIT_SLOT ?= rtl/trc_slot.sv
+UNIT_RLC_SOURCES := rtl/trc_pkg.sv $(UNIT_RLC) tests/unit/trc_rlc_wrap_tb.sv
+UNIT_SLOT_SOURCES := rtl/trc_pkg.sv model/trc_model_pkg.sv $(UNIT_SLOT) tests/unit/trc_slot_tb.sv
+UNIT_RLC_TEST := $(UNIT_BUILD)/rlc/trc_rlc_wrap_tb
+UNIT_SLOT_TEST := $(UNIT_BUILD)/slot/trc_slot_tb
 
-$(UNIT_TEST): rtl/trc_pkg.sv $(UNIT_RLC) tests/unit/trc_rlc_wrap_tb.sv
-	mkdir -p $(UNIT_BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 0 --top-module trc_rlc_wrap_tb \
-	  -Mdir $(UNIT_BUILD) -o trc_rlc_wrap_tb rtl/trc_pkg.sv $(UNIT_RLC) tests/unit/trc_rlc_wrap_tb.sv > $(UNIT_BUILD)/build.log 2>&1 \
-	  || (tail -20 $(UNIT_BUILD)/build.log; exit 1)
+define unit_build
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 0 --top-module $(@F) \
+	  -Mdir $(@D) -o $(@F) $(1) > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+endef
 
+$(UNIT_BUILD)/rlc/inputs.sha: FORCE
+	$(call stamp,trc_rlc_wrap_tb,$(UNIT_RLC_SOURCES))
+
+$(UNIT_BUILD)/slot/inputs.sha: FORCE
+	$(call stamp,trc_slot_tb,$(UNIT_SLOT_SOURCES))
+
+$(UNIT_RLC_TEST): $(UNIT_BUILD)/rlc/inputs.sha
+	$(call unit_build,$(UNIT_RLC_SOURCES))
+
+$(UNIT_SLOT_TEST): $(UNIT_BUILD)/slot/inputs.sha
+	$(call unit_build,$(UNIT_SLOT_SOURCES))
+
+# Both tests run before the verdict. A failing test shows the first lines it printed.
 .PHONY: unit-test
-unit-test: $(UNIT_TEST)
-	$(UNIT_TEST) > $(UNIT_BUILD)/run.log 2>&1; grep -v '^- ' $(UNIT_BUILD)/run.log | tail -n 2
-	@test "$$(grep -v '^- ' $(UNIT_BUILD)/run.log | tail -n 1)" = "UNIT PASS"
+unit-test: $(UNIT_RLC_TEST) $(UNIT_SLOT_TEST)
+	@failed=0; \
+	for test in $^; do \
+	  $$test > $$test.log 2>&1; \
+	  echo "$$test"; \
+	  if [ "$$(grep -v '^- ' $$test.log | tail -n 1)" = "UNIT PASS" ]; then \
+	    grep -v '^- ' $$test.log | tail -n 2; \
+	  else \
+	    grep -v '^- ' $$test.log | head -n 5; \
+	    echo "$$test did not end with UNIT PASS, see $$test.log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
