@@ -196,8 +196,15 @@ ports compared edge by edge with the unmutated design over the ten bench runs an
        Equivalent.
    * - Slot 1 ``count_groups[2]`` stuck at 0
      - Shows only in a run of more than 2^21 records with one count, 1.45 ms of core time, which the bench
-       cannot reach in its few seconds. A unit test of the slot would catch it, but sign-off's mutant
-       check counts only benches with ``trc_top`` at their top.
+       cannot reach in its few seconds. The unit test of the slot, ``tests/unit/trc_slot_tb.sv``, now
+       catches it. It drives cycle counts at and around every LEB128 group boundary up to 2^40 records
+       into all six slots and compares each packet with the reference encoder. ``make unit-test`` runs
+       it, also in CI. We built the mutant by hand in a copy of the slot that forces the bit to 0 when
+       ``INDEX`` is 1, and ``make unit-test UNIT_SLOT=build/mutant/trc_slot.sv`` failed with 158 of 12426
+       packets wrong. Its first failing line was ``UNIT FAIL slot 1, cycle count K=4 N=2097153: length 1,
+       bytes 14 80 80 80 01, pad 00, expected length 5, bytes 14 80 80 80 01, pad 00``. The same change
+       in slot 0 fails too (178 of 12426), and the unmutated slot passes. Sign-off's mutant check still
+       counts only benches with ``trc_top`` at their top, so it still lists this mutant as a survivor.
    * - ``group_held`` and one request's ``waypoint_q`` not reset
      - Every reset gives at least two cycles of the local reset. The first clears what feeds these
        registers, the second loads them with 0. Equivalent.

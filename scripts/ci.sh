@@ -32,7 +32,7 @@ done
 
 mkdir -p build
 step model make model-test
-step run-counter make unit-test
+step unit make unit-test
 step reset-x make xprop
 step function signoff run signoff/trc.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci-function
 step flow make place THREADS="$threads"
