@@ -352,3 +352,84 @@ runs R13 and R15, whose floorplan follows the fixes. Runs are recorded in the ru
 The reviewer also worked, and found holding: the outline and gap arithmetic, M5 in the channel (43 to 52 free tracks
 against 4 needed), M6 over a macro (492 free tracks against 139 pins), room for the hold cells (1,395 ``HB1xp67``
 a channel against 750 at most), the ATB pin slots, the gap's density (about 18%) and the ring's path of about 380 ps.
+
+Revision 1.1
+============
+
+The stall counter of revision 1.1 was reviewed before its patch was written, by a reviewer who had no part in it
+and worked from the requirement, the revision 1.1 items of the interface specification, the ECO plan (Revision
+1.1: stall counter as an ECO) and the release's RTL, scan script and routed database. Each fix below is in the
+specification, the plan or the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The bound on cells added (300) was below the plan's own estimate. It left out the 56 new flops, and the read
+       cone runs from the west edge to the ring node's output registers at the east edge, so its repeaters come back
+       (about 50). With about 290 new nets and 200 changed ones, 900 nets rerouted was short too.
+     - serious
+     - Bounds set before the first run to 400 cells added and 1,100 nets rerouted, with the estimate worked again
+       in the plan. The cells removed are 99, under the bound of 130.
+     - the ECO's sign-off goals
+   * - E2
+     - After a core reset with ENABLE at 1, ``retire_stall`` stays high for two cycles after the copy loads, so
+       STALLS reads 2. The text said only that those cycles count.
+     - minor
+     - The specification gives the value 2 (Resets, ``core_rst_n`` alone).
+     - ``stalls`` run, core reset in mid-count
+   * - E3
+     - STALLS at 0xFFFF and an ATB reset: the Events section calls the end of a trace restart with ENABLE at 1 an
+       enable, so the row "only an enable clears it" said the count clears, while the ATB reset bullet said it
+       does not.
+     - minor
+     - The revision 1.1 rows say "ENABLE changing from 0 to 1 in the core copy", and the saturation row says that the
+       end of a trace restart does not clear STALLS.
+     - ``stalls`` run, ATB reset in mid-count
+   * - E4
+     - The specification gave no bound on how old a STALLS read can be. Worked through the handshake, a read returns
+       the count of 30 to 83 ns before the ring edge that serves it, which in a continuous stall is 43 to 120 counts.
+     - minor
+     - The Stall counter section gives the window (90 to 30 ns), the copy latency of a CTRL write (20 to 70 ns) and
+       the value shown while the core domain is in reset.
+     - ``stalls`` run, read pairs against the window
+   * - E5
+     - Both new gates hang on clock nets that drive no register (``clknet_leaf_129_core_clk``,
+       ``clknet_leaf_1_ring_clk``), which the rules treat as trunks on M5 to M7. Routed again without the layer
+       hold, a short M1 or M2 join between the two gates breaks the rules report.
+     - minor
+     - The ECO stage holds every trunk to M5 to M7 after the edits and before the nets are routed again.
+     - rules report on the ECO's layout
+   * - E6
+     - The sign-off configuration names the status word's flops one by one, so the new field matched no crossing,
+       and the frozen clock tree check fails on added sinks unless they are listed.
+     - minor
+     - The ECO's configuration adds ``u_cfg.core_status_stalls_q`` to the status word's crossing and lists the
+       new sinks and removed cells under the frozen table's exceptions.
+     - the ECO's sign-off, crossings and frozen checks
+   * - E7
+     - With QN-to-SI links a chain inverts when its length is odd. At 1,180 flops no chain inverts, where chains 0 to
+       7 did in release 1.0.
+     - minor
+     - The plan and the integration notes give the new lengths and polarity, and the scan simulation takes its
+       chain table from the ECO's layout.
+     - scan shift simulation on the ECO's layout
+
+Two points were left open by the reviewer and are settled in the patch and the stage. The counter's gate enable
+first held the ring-domain shadow of ENABLE, which is safe only if the mapped gate cannot glitch while the load is
+low. The shadow now feeds only the counter's data, behind the load, and the gate opens on every load. The release's
+fill was taken out and put back by new names, which the frozen placement check would count as moved cells. The
+stage now puts back each fill cell by its own name wherever no new cell landed.
+
+The reviewer also worked, and found holding: the snapshot carries STALLS and the level from one core edge, the
+holding register loads at the ring edge that samples the low byte (a snapshot in the same cycle, two low reads, a
+high read alone, a short frame, a frame for another node, a write), saturation at 0xFFFE and 0xFFFF, the enable edge
+taken from the copy's load (a reload of 1 over 1, the copy after a ring reset, a core reset with ENABLE at 1), the
+chain count of 1,180 with the two lockup latches, no synchronizer first stage at a new chain end, and the new sinks'
+arrival inside the core_clk window at the slow corner.

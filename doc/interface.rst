@@ -15,6 +15,10 @@ reference model.
 The block never drops a record that the core presents while tracing is enabled and neither the core side nor the
 ATB side is in reset. Its only back-pressure is ``retire_stall``.
 
+This is revision 1.1 of the specification. It adds the stall counter (STALLS_LO and STALLS_HI) and nothing else.
+Every item that is new in it is marked (revision 1.1). Release 1.0 of the block implements revision 1.0, which is
+this text without those items.
+
 
 Clocks
 ======
@@ -561,11 +565,51 @@ Registers
      - RO
      -
      - trace buffer rows, bits 10:8 in bits 2:0, bits 7:3 read 0
+   * - 0x0B
+     - STALLS_LO
+     - RO
+     - 0x00
+     - stall cycles, bits 7:0 of the snapshot (revision 1.1)
+   * - 0x0C
+     - STALLS_HI
+     - RO
+     - 0x00
+     - stall cycles, bits 15:8 held by the last read of STALLS_LO (revision 1.1)
 
 Writes to read-only or unused addresses are ignored, and reads of unused addresses return 0. STATUS, LEVEL_LO and
 LEVEL_HI show the last status snapshot that reached the ring domain. Status is returned continuously by a toggle
 handshake and lags the core and ATB domains by a few ring cycles. LEVEL_LO and LEVEL_HI are read in two frames and
 may come from different snapshots.
+
+Stall counter (revision 1.1)
+----------------------------
+
+STALLS is a 16-bit counter in the core domain. At the end of every core cycle in which ``retire_stall`` is high
+and the core domain's copy of ENABLE is 1, STALLS is incremented, unless it holds 0xFFFF, where it stays. A core
+cycle runs from one rising ``core_clk`` edge to the next, and ``retire_stall`` and the copy are taken as they are
+during the cycle, after the edge that starts it.
+
+- STALLS is set to 0 at the edge at which the core copy of ENABLE changes from 0 to 1. The copy is 0 in the cycle
+  before that edge, so a stall in that cycle is not counted, and a stall in the cycle after it is.
+- While the core copy is 0, STALLS keeps its value, so it can be read after tracing is disabled.
+- A core reset sets STALLS to 0. Counts made between the assertion of ``core_rst_n`` and the local reset are
+  cleared with it.
+- STALLS travels to the ring domain in the core status snapshot, with ENABLED, STALLED, CORE_CONFIGURED and the
+  level, so all of them come from one core cycle.
+
+The snapshot lags the core domain. With the clocks at their nominal periods, a read of STALLS_LO served at a ring
+edge returns STALLS as it was at a core edge between 90 ns and 30 ns before that ring edge. A write of CTRL reaches
+the core copy of ENABLE between 20 ns and 70 ns after the ring edge at which the write is served, the later times
+when a copy is already in flight. While the core
+domain is in reset no snapshot is sent, so STALLS_LO keeps showing the last snapshot from before the reset until
+the first one after it arrives.
+
+A served read of STALLS_LO returns bits 7:0 of the STALLS snapshot and, in the same ``ring_clk`` cycle, loads bits
+15:8 of the same snapshot into the STALLS_HI holding register. A read of STALLS_HI returns the holding register
+and changes nothing. A read of STALLS_LO followed by a read of STALLS_HI therefore gives one 16-bit value, whatever
+snapshots arrive between the two frames. Only a served read of STALLS_LO loads the holding register. A write to
+either address, a read of another address, a frame that passes the node and a run shorter than three bytes leave
+it unchanged.
 
 
 Configuration crossing
@@ -597,6 +641,11 @@ in flight before it.
 - After the reset ``retire_stall`` stays high until the core domain holds its configuration copy. Tracing then
   restarts (if enabled) with alignment and trace-on, and a sync at the first waypoint. A flush that reaches the
   core domain before that copy finds tracing disabled, so its row holds an alignment packet and padding only.
+- STALLS is 0 after the reset (revision 1.1). If ENABLE is 1, the configuration copy that ends the reset changes
+  the core copy of ENABLE from 0 to 1, and ``retire_stall`` falls at the second core edge after that copy is
+  loaded. So STALLS counts those two cycles and reads 2, unless a stall threshold is also reached. The STALLS_HI
+  holding register keeps its value, so a read pair that the reset interrupts still gives the value from before
+  the reset.
 
 ``atb_rst_n`` alone
 -------------------
@@ -609,6 +658,8 @@ in flight before it.
 - When the restart ends, tracing resumes (if enabled) at a row boundary with alignment and trace-on, and a sync at
   the next waypoint. No row from before the reset is sent.
 - After the reset the ATB master takes no row until its configuration copy arrives.
+- STALLS is not changed by an ATB reset and keeps counting (revision 1.1). A trace restart does not raise
+  ``retire_stall``, so it adds no counts of its own.
 
 ``ring_rst_n`` alone
 --------------------
@@ -617,6 +668,10 @@ in flight before it.
   reset values. The core and ATB domains keep their configuration copies during the reset.
 - When the reset ends, the reset values are copied to both domains. If tracing was enabled, it stops with a flush,
   and ``atb_id`` becomes 0x10 from the next row on.
+- The STALLS snapshot and the STALLS_HI holding register are cleared, and STALLS_LO and STALLS_HI read 0 until
+  the first snapshot after the reset arrives and STALLS_LO is read (revision 1.1). STALLS itself, in the core
+  domain, is not cleared. If tracing was enabled, the copy of the reset values stops the count, and STALLS keeps
+  the value that it had then.
 
 In every case the configuration copies are sent again when the reset ends, and the status returns again.
 
@@ -666,3 +721,26 @@ Requests that meet
      - The handshake is cleared on both sides, and a whole copy and snapshot are sent when the reset ends.
    * - ``ring_rst_n`` against a frame in flight
      - The frame is dropped, and no register is written by it.
+   * - Read pair of STALLS_LO and STALLS_HI against a new snapshot (revision 1.1)
+     - STALLS_HI returns bits 15:8 of the snapshot that the STALLS_LO read saw. A snapshot that arrives between the
+       two frames, or in the cycle of the STALLS_LO read, changes neither byte of the pair. The next STALLS_LO read
+       shows it.
+   * - STALLS_HI read without a STALLS_LO read before it (revision 1.1)
+     - It returns the holding register, loaded by the last STALLS_LO read, or 0x00 after a ring reset.
+   * - A stall cycle with STALLS at 0xFFFF (revision 1.1)
+     - STALLS stays at 0xFFFF. It does not wrap. Only ENABLE changing from 0 to 1 in the core copy, or a core reset,
+       clears it. The end of an ATB reset's trace restart does not.
+   * - ENABLE rising in the core copy in a cycle of a stall (revision 1.1)
+     - STALLS is set to 0 at the edge at which the copy becomes 1. The stall in the cycle before that edge is not
+       counted, because the copy was still 0, and a stall in the cycle after it is counted as 1.
+   * - ENABLE falling in the core copy during a stall (revision 1.1)
+     - The last cycle with the copy at 1 is counted, and the count then holds its value.
+   * - ``core_rst_n`` between the two frames of a read pair (revision 1.1)
+     - The holding register keeps its byte, so STALLS_HI returns the high byte of the value that STALLS_LO
+       returned. STALLS restarts from 0 in the core domain.
+   * - ``ring_rst_n`` between the two frames of a read pair (revision 1.1)
+     - The holding register is cleared, and a STALLS_HI read after the reset returns 0x00.
+   * - ``atb_rst_n`` while STALLS counts (revision 1.1)
+     - STALLS keeps counting. The restart does not raise ``retire_stall``.
+   * - Write to STALLS_LO or STALLS_HI (revision 1.1)
+     - It is ignored, and it does not load the holding register.
