@@ -163,7 +163,24 @@ def verilog_expression(text, names):
 
 
 # MODELS
+# An integrated clock gate is given by a state table, which is not read. Every one of the kit's
+# has the same pins, with the latch's internal IQ listed as a pin, and the same positive-edge
+# latch ahead of the AND.
+CLOCK_GATE_PINS = {'GCLK', 'ENA', 'SE', 'CLK', 'IQ'}
+CLOCK_GATE_BODY = '''  reg enable_latch;
+  /* verilator lint_off LATCH */
+  always @(CLK or ENA or SE) begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+  /* verilator lint_on LATCH */
+  assign GCLK = CLK & enable_latch;'''
+
+
 def model(name, cell):
+    if cell['statetable'] and name.startswith('ICG') and {pin['name'] for pin in cell['pins']} == CLOCK_GATE_PINS:
+        return '\n'.join([f'module {name} (GCLK, ENA, SE, CLK);', '  output GCLK;', '  input ENA;', '  input SE;',
+                          '  input CLK;', CLOCK_GATE_BODY, 'endmodule'])
     if cell['statetable']:
         raise ModelError(f'{name} is described by a state table; give its model with --provided')
     pins = cell['pins']

@@ -10,7 +10,7 @@ SCAN_FLOP = re.compile(r'^SDF[HL]x\d+_')
 ELEMENTS = [
     (SCAN_FLOP, 'SI', 'QN', True, 'flop'),
     (re.compile(r'^DLLx\d+_'), 'D', 'Q', False, 'latch'),
-    (re.compile(r'^(BUF|HB)\w*x\d+\w*_'), 'A', 'Y', False, 'buffer'),
+    (re.compile(r'^(BUF|HB)\w*_ASAP7'), 'A', 'Y', False, 'buffer'),
     (re.compile(r'^(CK)?INV\w*x\d+\w*_'), 'A', 'Y', True, 'buffer'),
 ]
 COMPONENT_OPTIONS = {'SOURCE', 'PLACED', 'FIXED', 'COVER', 'UNPLACED', 'REGION', 'WEIGHT', 'HALO', 'ROUTEHALO',
