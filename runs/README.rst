@@ -583,7 +583,7 @@ check, written by ``signoff run --record``.
      - SIGNOFF PASS, 28 checks, 13,377 um2 of cells
      - `outline.rst <outline.rst>`_
    * - REL1
-     - fc74b75 (v1.0), fresh clone, ``make signoff THREADS=8``
+     - fc74b75 (release 1.0), fresh clone, ``make signoff THREADS=8``
      - sign-off
      - +23.7
      - 0
@@ -593,7 +593,7 @@ check, written by ``signoff run --record``.
      - SIGNOFF PASS, 30 checks, lock and SO9's record compared
      - `outline.rst <outline.rst>`_
    * - REL2
-     - fc74b75 (v1.0), ``signoff run --release`` in REL1's clone
+     - fc74b75 (release 1.0), ``signoff run --release`` in REL1's clone
      - sign-off
      -
      -

@@ -554,6 +554,49 @@ def picture_clock(args):
           f'{len(gates)} gates, {len(clocked)} sinks, written {args.png}')
 
 
+def picture_eco(args):
+    """The changed layout's cells in grey, the cells that it adds in colour by clock domain, and the places of
+    the cells that it removed as frames. New flops are drawn larger, so that they show at the picture's scale."""
+    design = Layout(args.def_file)
+    before = Layout(args.before)
+    picture = Picture(design)
+    size = picture.um(args.text)
+    die = design.die
+    picture.box(picture.style(fill=0xf4f4f4, frame=0x808080), die)
+    kept = picture.style(fill=0xc8c8c8)
+    added_logic = picture.style(fill=0x1f77b4)
+    added_flops = picture.style(fill=0xd62728)
+    removed = picture.style(fill=None, frame=0x2ca02c, width=2, hollow=True)
+    grow = picture.um(args.mark) // 2
+    counts = collections.Counter()
+    for name, (master, box) in design.cells.items():
+        if master.startswith('fakeram'):
+            continue
+        if name in before.cells:
+            picture.box(kept, box)
+            continue
+        flop = design.is_sequential(name)
+        counts['flops' if flop else 'logic'] += 1
+        centre = box.center()
+        picture.box(added_flops if flop else added_logic,
+                    kdb.Box(centre.x - grow, centre.y - grow, centre.x + grow, centre.y + grow))
+    for name, (master, box) in before.cells.items():
+        if name not in design.cells and not master.startswith('fakeram'):
+            counts['removed'] += 1
+            centre = box.center()
+            picture.box(removed, kdb.Box(centre.x - grow, centre.y - grow, centre.x + grow, centre.y + grow))
+    frame = picture.style(fill=0xe8e8e8, frame=0x303030, width=2)
+    labels = picture.style(fill=0x202020)
+    draw_srams(picture, labels, frame, size)
+    entries = [(kept, 'release 1.0 cells'), (added_flops, f'added flops and gates ({counts["flops"]})'),
+               (added_logic, f'added logic and buffers ({counts["logic"]})'),
+               (removed, f'removed cells ({counts["removed"]})')]
+    picture.legend(labels, entries, die.left, die.bottom - size * 1.2, size, bar=50)
+    picture.save(args.png, args.width)
+    print(f'PICTURE added {counts["flops"]} flops and gates and {counts["logic"]} other cells, '
+          f'removed {counts["removed"]}, written {args.png}')
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--width', type=int, default=1600, help='picture width in pixels')
@@ -571,9 +614,15 @@ def main():
     clock.add_argument('def_file')
     clock.add_argument('png')
     clock.add_argument('--clock', default='core_clk')
+    eco = commands.add_parser('eco')
+    eco.add_argument('def_file')
+    eco.add_argument('png')
+    eco.add_argument('--before', required=True, help='DEF of the layout before the change')
+    eco.add_argument('--mark', type=float, default=2.0, help='side of the mark of an added or removed cell in um')
     args = parser.parse_args()
     try:
-        {'units': picture_units, 'congestion': picture_congestion, 'clock': picture_clock}[args.command](args)
+        {'units': picture_units, 'congestion': picture_congestion, 'clock': picture_clock,
+         'eco': picture_eco}[args.command](args)
     except DefError as error:
         print(f'PICTURE FAIL {error}')
         return 1
