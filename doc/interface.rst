@@ -597,12 +597,14 @@ during the cycle, after the edge that starts it.
 - STALLS travels to the ring domain in the core status snapshot, with ENABLED, STALLED, CORE_CONFIGURED and the
   level, so all of them come from one core cycle.
 
-The snapshot lags the core domain. With the clocks at their nominal periods, a read of STALLS_LO served at a ring
-edge returns STALLS as it was at a core edge between 90 ns and 30 ns before that ring edge. A write of CTRL reaches
-the core copy of ENABLE between 20 ns and 70 ns after the ring edge at which the write is served, the later times
-when a copy is already in flight. While the core
-domain is in reset no snapshot is sent, so STALLS_LO keeps showing the last snapshot from before the reset until
-the first one after it arrives.
+The snapshot lags the core domain. A read or write is served at the ring edge at which the node registers the
+frame's outgoing data byte, the second ``ring_clk`` edge after the data byte is on ``ring_in_data``. With the clocks
+at their nominal periods, a read of STALLS_LO returns STALLS as it was at a core edge between 90 ns and 30 ns
+before the edge that serves it. A write of CTRL reaches the core copy of ENABLE between 20 ns and 70 ns after the
+edge that serves it, the later times when a copy is already in flight. No snapshot is sent while the core or the
+ring domain is in reset, so during a core reset STALLS_LO keeps showing the last snapshot from before the reset.
+The first snapshot after a reset, and after a ring reset the copy of the reset values to the core domain, arrive
+within 100 ns of the release.
 
 A served read of STALLS_LO returns bits 7:0 of the STALLS snapshot and, in the same ``ring_clk`` cycle, loads bits
 15:8 of the same snapshot into the STALLS_HI holding register. A read of STALLS_HI returns the holding register
