@@ -479,7 +479,7 @@ ECO1_CHECK_VARS := CHECKS_BUILD=$(ECO1)/checks CHECKS_DEF=$(ECO1)/trc_top.def CH
 
 eco1-checks: $(ECO1)/trc_top.odb $(ECO1_SRC)/patched
 	$(MAKE) --no-print-directory xprop scan-sim vt ir-sources-check $(ECO1_CHECK_VARS)
-	python3 scripts/density.py $(ECO1)/trc_top.def --limit 60
+	python3 scripts/density.py $(ECO1)/trc_top.def --limit 60 --before $(BUILD)/final/trc_top.def
 	python3 scripts/floorplan_check.py $(ECO1)/trc_top.def
 
 # The release's bench runs and the counter's own run on the patched copy

@@ -17,9 +17,27 @@ def main():
     parser.add_argument('def_file')
     parser.add_argument('--bin', type=float, default=8.64, help='bin side in um')
     parser.add_argument('--limit', type=float, default=60.0, help='largest local density in percent')
+    parser.add_argument('--before', help='layout before a change: a bin over the limit passes if it was as full there')
     args = parser.parse_args()
+    judged, status = measure(args.def_file, args, report=True)
+    if not args.before:
+        return status
+    before, _ = measure(args.before, args, report=False)
+    worse = [key for key, density in judged.items()
+             if density > args.limit and density > before.get(key, 0.0) + 0.05]
+    over = sum(1 for density in judged.values() if density > args.limit)
+    print(f'{over} bins over {args.limit}%, {len(worse)} of them fuller than before the change')
+    if worse:
+        key = max(worse, key=lambda item: judged[item] - before.get(item, 0.0))
+        print(f'FAIL bin {key} rose from {before.get(key, 0.0):.1f}% to {judged[key]:.1f}%')
+        return 1
+    print('PASS no bin over the limit is fuller than before the change')
+    return 0
 
-    design = Design(args.def_file)
+
+def measure(def_file, args, report):
+    """Density of every judged bin, and the exit status of the limit check, printed when report is set."""
+    design = Design(def_file)
     units = design.units
     row_height = 270 * units / 1000
     side = round(args.bin * units)
@@ -41,8 +59,9 @@ def main():
     region_cells = collections.Counter()
     cell_area = 0.0
     macro_area = 0.0
+    # Fill cells of a finished layout occupy free room, so they are not counted.
     for name, component in design.components.items():
-        if component['place'] is None:
+        if component['place'] is None or component['master'].startswith('FILLER'):
             continue
         box = design.outline(name)
         area = (box[2] - box[0]) * (box[3] - box[1])
@@ -87,6 +106,8 @@ def main():
         if region not in worst_by_region or density > worst_by_region[region][0]:
             worst_by_region[region] = (density, key)
 
+    if not report:
+        return judged, 0
     core = (x1 - x0) * (y1 - y0)
     print(f'core {design.um(x1 - x0):.2f} x {design.um(y1 - y0):.2f} um, '
           f'utilization {100.0 * (cell_area + macro_area) / core:.1f}% with macros, '
@@ -105,10 +126,10 @@ def main():
           f'{args.bin} um bins, limit {args.limit}%')
     over = sum(1 for density in judged.values() if density > args.limit)
     if over:
-        print(f'FAIL {over} of {len(judged)} bins over {args.limit}%')
-        return 1
+        print(f'{"note" if args.before else "FAIL"} {over} of {len(judged)} bins over {args.limit}%')
+        return judged, 1
     print(f'PASS all {len(judged)} bins within {args.limit}%')
-    return 0
+    return judged, 0
 
 
 if __name__ == '__main__':

@@ -308,6 +308,18 @@ class Patch:
             points = [self.centre(flop) for flop in flops]
             anchors[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
+        # Flops that share an anchor are spread on a grid around it, 5 um apart, so that they
+        # do not raise the local density by more than a few points.
+        groups = defaultdict(list)
+        for name in self.added:
+            if FLOP.match(self.new[name][0]):
+                groups[anchors[name]].append(name)
+        for (x, y), members in groups.items():
+            side = math.ceil(math.sqrt(len(members)))
+            for index, name in enumerate(sorted(members)):
+                column, row = index % side, index // side
+                anchors[name] = (x + (column - (side - 1) / 2) * 5.0, y + (row - (side - 1) / 2) * 5.0)
+
         # Gates of the cones settle at the mean of what they connect to.
         fixed = dict(anchors)
         movable = list(self.cone)
@@ -343,7 +355,75 @@ class Patch:
                     position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
         for name in movable:
             anchors[name] = position[name] or start
-        self.location = anchors
+        self.location = self.spread(anchors)
+
+    def spread(self, anchors):
+        """Moves new cells out of bins that they would fill past the placement's density limit.
+
+        Bins are 8.64 um squares, as in the density check. New cells fill a bin up to 52% of its room,
+        counting what the release already holds there, which leaves room for the repair buffers that follow
+        up to the check's 60%. A cell that does not fit goes to the nearest bin with room left."""
+        side = 8.64
+        limit = 0.52
+        die_x = max(location[0] for _, location in self.components.values() if location) / self.dbu + side
+        die_y = max(location[1] for _, location in self.components.values() if location) / self.dbu + side
+        columns, lines = int(die_x // side) + 1, int(die_y // side) + 1
+        used = defaultdict(float)
+        blocked = defaultdict(float)
+        for name, (master, location) in self.components.items():
+            if location is None or master.startswith('FILLER'):
+                continue
+            width, height = self.sizes.get(master, (0.0, 0.0))
+            x, y = location[0] / self.dbu, location[1] / self.dbu
+            target = blocked if height > 1.0 else used
+            for column in range(int(x // side), int((x + width) // side) + 1):
+                for line in range(int(y // side), int((y + height) // side) + 1):
+                    overlap_x = min(x + width, (column + 1) * side) - max(x, column * side)
+                    overlap_y = min(y + height, (line + 1) * side) - max(y, line * side)
+                    if overlap_x > 0 and overlap_y > 0:
+                        target[(column, line)] += overlap_x * overlap_y
+        capacity = {}
+        for column in range(columns):
+            for line in range(lines):
+                room = side * side - blocked[(column, line)]
+                capacity[(column, line)] = limit * room - used[(column, line)] if room > side * side / 2 else 0.0
+
+        placed = {}
+        moved = 0
+        order = sorted(anchors, key=lambda name: (not FLOP.match(self.new[name][0]), name))
+        for name in order:
+            x, y = anchors[name]
+            cell = self.new[name][0]
+            master = self.components[self.sibling_of[name]][0] if name in self.sibling_of else cell
+            width, height = self.sizes.get(master, self.sizes.get(cell, (0.5, 0.27)))
+            area = width * height
+            home = (int(x // side), int(y // side))
+            best = None
+            for radius in range(0, max(columns, lines)):
+                for column in range(home[0] - radius, home[0] + radius + 1):
+                    for line in range(home[1] - radius, home[1] + radius + 1):
+                        if max(abs(column - home[0]), abs(line - home[1])) != radius:
+                            continue
+                        if (column, line) not in capacity or capacity[(column, line)] < area:
+                            continue
+                        centre = ((column + 0.5) * side, (line + 0.5) * side)
+                        distance = math.dist(centre, (x, y))
+                        if best is None or distance < best[0]:
+                            best = (distance, (column, line))
+                if best:
+                    break
+            if best is None:
+                raise EcoError(f'no bin has room for {name}')
+            key = best[1]
+            capacity[key] -= area
+            if key == home:
+                placed[name] = (x, y)
+            else:
+                moved += 1
+                placed[name] = (min(max(x, key[0] * side + 0.5), (key[0] + 1) * side - width - 0.5),
+                                min(max(y, key[1] * side + 0.2), (key[1] + 1) * side - height - 0.2))
+        self.report.append(f'ECO1 {moved} of {len(order)} new cells moved to bins with room')
+        return placed
 
     # EDITS
     def net_ref(self, net):
@@ -755,6 +835,8 @@ class Patch:
                 continue
             best = None
             for orphan in orphans:
+                if self.movable_terminal(head_of[orphan], orphan)[0] == orphan:
+                    continue
                 ends = [where(source), where(old_source[orphan]), where(sink), where(orphan)]
                 if None in ends:
                     continue
@@ -768,7 +850,15 @@ class Patch:
                 plan[sink] = ('direct', None)
 
         def end_terminal(sink):
-            return (sink, self.element(sink)[0])
+            return (sink, self.element(sink)[0]) if sink not in new_set else (sink, 'SI')
+
+        # Each pin gets one net. A pin asked for twice with different nets is an error.
+        assign = {}
+
+        def put(terminal, key):
+            if terminal in assign and assign[terminal] != key:
+                raise EcoError(f'scan pin {terminal[0]}/{terminal[1]} is asked onto two nets')
+            assign[terminal] = key
 
         moves = defaultdict(int)
         for source, sink in links:
@@ -776,38 +866,81 @@ class Patch:
             if kind == 'keep':
                 continue
             moves[kind] += 1
-            wanted = self.source_ref(source)
+            wanted = self.source_key(source)
             if kind in ('head', 'both'):
                 head = head_of[path]
                 target = 'PIN' if path.startswith('PIN ') else path
                 instance, pin = self.movable_terminal(head, target)
                 if instance == 'PIN':
                     raise EcoError(f'the scan path into {path} starts at a port')
-                self.emit(f'set iterm [[$block findInst {{{instance}}}] findITerm {pin}]')
-                self.emit('eco_disconnect $iterm')
-                self.emit(f'eco_connect $iterm {wanted}')
+                put((instance, pin), wanted)
             if kind in ('tail', 'both'):
-                end_net = self.net_of[end_terminal(path)]
-                instance, pin = end_terminal(sink) if sink not in new_set else (sink, 'SI')
-                if sink not in new_set:
-                    self.emit(f'eco_disconnect [[$block findInst {{{instance}}}] findITerm {pin}]')
-                self.emit(f'eco_connect [[$block findInst {{{instance}}}] findITerm {pin}] [$block findNet {{{end_net}}}]')
+                put(end_terminal(sink), ('old', self.net_of[end_terminal(path)]))
             if kind == 'direct':
                 if sink.startswith('PIN '):
                     raise EcoError(f'{sink} would need a new path')
-                instance, pin = end_terminal(sink) if sink not in new_set else (sink, 'SI')
-                if sink not in new_set:
-                    self.emit(f'eco_disconnect [[$block findInst {{{instance}}}] findITerm {pin}]')
-                self.emit(f'eco_connect [[$block findInst {{{instance}}}] findITerm {pin}] {wanted}')
-        if orphans:
-            raise EcoError(f'{len(orphans)} old scan paths are left without a link, such as the one into {orphans[0]}')
+                put(end_terminal(sink), wanted)
+        for (instance, pin), key in assign.items():
+            reference = f'[$block findNet {{{key[1]}}}]' if key[0] == 'old' else key[1]
+            if instance in self.components:
+                self.emit(f'set iterm [[$block findInst {{{instance}}}] findITerm {pin}]')
+                self.emit('eco_disconnect $iterm')
+                self.emit(f'eco_connect $iterm {reference}')
+            else:
+                self.emit(f'eco_connect [[$block findInst {{{instance}}}] findITerm {pin}] {reference}')
+        dangling = [orphan for orphan in orphans if self.movable_terminal(head_of[orphan], orphan)[0] != orphan]
+        if dangling:
+            raise EcoError(f'{len(dangling)} buffered scan paths are left without a link, such as the one into {dangling[0]}')
+        self.verify_chains(assign, new_set, sequences)
         moved = sum(moves.values())
-        shared = 0
         after = [sum(1 for instance in members if is_flop(instance)) for members in sequences]
         self.report.append(f'ECO1 scan chains before: {min(before)} to {max(before)} flops, {sum(before)} in all')
         self.report.append(f'ECO1 scan chains after: {min(after)} to {max(after)} flops, {sum(after)} in all, '
                            f'{moved} links changed (' + ', '.join(f'{kind} {count}' for kind, count in sorted(moves.items())) + ')')
         self.report.append('ECO1 chain lengths ' + ' '.join(str(length) for length in after))
+
+    def source_key(self, source):
+        """('old', net name) or ('var', Tcl variable) of the net that a chain element or scan_in port drives."""
+        if source.startswith('PIN '):
+            return ('old', self.pin_nets[source[4:]])
+        if source in self.components:
+            pin = self.element(source)[1]
+            net = self.net_of.get((source, pin))
+            if net is None:
+                raise EcoError(f'{source} has no {pin} net')
+            return ('old', net)
+        name = next(key for key, value in self.created.items() if value == source)
+        return ('var', self.net_ref(self.new[name][1]['QN']))
+
+    def verify_chains(self, assign, new_set, sequences):
+        """Traces the chains again on the connections as the edits leave them, and compares them with the plan."""
+        saved = (self.nets, self.net_of, self.components)
+        nets = {name: list(terminals) for name, terminals in self.nets.items()}
+        net_of = dict(self.net_of)
+        components = dict(self.components)
+        for name in new_set:
+            original = next(key for key, value in self.created.items() if value == name)
+            master = 'SDFHx1_ASAP7_75t_R'
+            components[name] = (master, (0, 0))
+            key = self.source_key(name)
+            nets.setdefault(key[1], []).append((name, 'QN'))
+            net_of[(name, 'QN')] = key[1]
+        for terminal, key in assign.items():
+            old = net_of.get(terminal)
+            if old is not None and terminal in nets.get(old, []):
+                nets[old].remove(terminal)
+            nets.setdefault(key[1], []).append(terminal)
+            net_of[terminal] = key[1]
+        self.nets, self.net_of, self.components = nets, net_of, components
+        try:
+            traced = self.trace_chains()
+        finally:
+            self.nets, self.net_of, self.components = saved
+        for chain, (members, planned) in enumerate(zip(traced, sequences)):
+            found = [instance for instance, _ in members if instance != 'PIN']
+            if found != planned:
+                raise EcoError(f'chain {chain} traced after the edits differs from the plan ({len(found)} against '
+                               f'{len(planned)} elements)')
 
     def source_ref(self, source):
         if source.startswith('PIN '):

@@ -43,7 +43,9 @@ def check_outline(design, report, args):
     x0, y0, x1, y1 = design.die
     width, height = design.um(x1 - x0), design.um(y1 - y0)
     report.check(4.0 <= width / height <= 5.0, f'outline {width:.2f} x {height:.2f} um, aspect {width / height:.2f} (4.0 to 5.0)')
-    cells = sum(c['width'] * c['height'] for c in design.components.values() if c['place'] and c['height'] <= 1.0)
+    # Fill cells of a finished layout are not counted.
+    cells = sum(c['width'] * c['height'] for c in design.components.values()
+                if c['place'] and c['height'] <= 1.0 and not c['master'].startswith('FILLER'))
     macros = sum(c['width'] * c['height'] for c in design.components.values() if c['place'] and c['height'] > 1.0)
     utilization = 100.0 * (cells + macros) / (width * height)
     report.check(args.min_util <= utilization <= args.max_util,

@@ -169,7 +169,29 @@ committed = "views/eco1/trc_top_shift_ff.lib"
 [frozen]
 start = "build/final/trc_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+except = [
+  # new clock-tree sinks: the 56 flops and 2 gates of the stall counter
+  "u_cfg.stall_count_q*", "u_cfg.core_status_stalls_q*", "u_cfg.snapshot_stalls_q*", "u_regs.stalls_hold_q*",
+  "u_cfg.u_stall_count_gate.u_cell", "u_regs.u_hold_gate.u_cell",
+  # removed: the cells of the old read path that drive nothing once u_ring.out_data_q takes its new cone
+  "rebuffer6067", "rebuffer6065", "rebuffer6066", "rebuffer6062", "load_slew13641", "u_ring._113_",
+  "u_ring._112_", "u_ring._084_", "u_ring._083_", "u_ring._082_", "u_ring._111_", "rebuffer6059",
+  "rebuffer6061", "rebuffer6060", "rebuffer6056", "rebuffer6058", "load_slew13592", "rebuffer6057",
+  "u_ring._107_", "u_ring._106_", "u_ring._105_", "u_ring._079_", "u_ring._073_", "rebuffer5928",
+  "rebuffer5924", "rebuffer5927", "rebuffer5923", "rebuffer5926", "rebuffer5925", "u_ring._121_",
+  "u_ring._120_", "u_ring._101_", "rebuffer5922", "rebuffer5921", "rebuffer5920", "rebuffer5919",
+  "rebuffer5917", "load_slew13594", "rebuffer5918", "u_ring._119_", "u_ring._097_", "u_ring._118_",
+  "u_ring._117_", "u_ring._116_", "rebuffer5915", "rebuffer16557", "rebuffer16556", "rebuffer16555",
+  "rebuffer5912", "u_ring._115_", "u_ring._100_", "u_ring._085_", "u_ring._114_", "u_ring._110_",
+  "rebuffer5906", "rebuffer5907", "rebuffer5908", "rebuffer5905", "rebuffer5910", "rebuffer5909",
+  "u_ring._109_", "u_ring._108_", "u_ring._099_", "u_ring._080_", "u_ring._078_", "u_ring._081_",
+  "u_ring._072_", "u_ring._066_", "u_ring._104_", "u_ring._103_", "u_ring._096_", "u_ring._070_",
+  "rebuffer5836", "rebuffer5835", "rebuffer5837", "rebuffer5834", "rebuffer5832", "rebuffer5833",
+  "u_ring._126_", "u_ring._125_", "u_ring._077_", "u_ring._087_", "rebuffer5831", "rebuffer14949",
+  "rebuffer14948", "rebuffer5830", "rebuffer5828", "rebuffer5829", "rebuffer5826", "remap16825",
+  "u_ring._102_", "u_ring._075_", "u_ring._074_", "u_ring._089_", "u_ring._088_", "u_ring._076_",
+  "u_ring._071_", "u_ring._067_", "u_ring._122_",
+]
 reason = "the read path of u_ring.out_data_q is replaced by its revision 1.1 cone, and the stall counter's flops and gates are added"
 
 # ECO TARGETS
