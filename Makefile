@@ -430,8 +430,12 @@ ECO1_SCRIPTS := flow/setup.tcl flow/eco1.tcl flow/rules.tcl $(PNR_HOOKS)
 $(ECO1)/inputs.sha: $(ECO1)/edits.tcl FORCE
 	$(call stamp,$(PNR),$(BUILD)/final/trc_top.odb $(ECO1)/edits.tcl $(SDC_ALL) $(ECO1_SCRIPTS))
 
+# The router's results follow its thread count, so the stage runs at the count of run E10 whatever
+# THREADS the release's stages take.
+ECO1_THREADS := 6
+
 $(ECO1)/trc_top.odb: $(ECO1)/inputs.sha
-	/usr/bin/time -v $(PNR) flow/eco1.tcl > $(@D)/eco1.log 2>&1 || (tail -30 $(@D)/eco1.log; exit 1)
+	THREADS=$(ECO1_THREADS) /usr/bin/time -v $(PNR) flow/eco1.tcl > $(@D)/eco1.log 2>&1 || (tail -30 $(@D)/eco1.log; exit 1)
 	@grep -E '^ECO1' $(@D)/eco1.log
 
 eco1-stage: $(ECO1)/trc_top.odb

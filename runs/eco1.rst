@@ -1,0 +1,125 @@
+=========================================
+Revision 1.1 ECO: runs E1 to E10 and ESO1
+=========================================
+
+The stall counter of revision 1.1 went into release 1.0's routed database (R15) as an ECO. Each run below is
+``make eco1`` on the release's final database in the project's build folder, after the patched RTL had passed its
+bench. The figures come from the stage's own extraction and the skew script, at SS for setup and at FF for hold.
+The frozen figures come from ``signoff run signoff/trc_eco1.toml --only frozen,goals``.
+
+Before the first full run, two trial runs stopped after routing showed faults of the edit script. A new gate
+of the copied cone had the name of an unrelated cell of the release, so its output joined that cell's net, and
+setup read -3.2 ns. At a moved chain cut, the path from ``scan_in`` was reused from the new source, so a link ran
+to the west edge and back (-646 ps on ``u_queue.g_entry[11].fields_q[44]/SI``). Both were mended before E1.
+
+Runs
+====
+
+=====  ==========================================  =========  ========  ===========  ===================
+Run    Change                                      Setup ps   Hold ps   Cells        Result
+=====  ==========================================  =========  ========  ===========  ===================
+E1     the router's own repair rounds, hold 8 ps   +14.3      +8.0      +1,546       1,313 hold buffers
+E2     counter increment moved off the stall,      -330.1     +8.0      +1,215       repair could not
+       hold margin 7 ps                                                              close setup
+E3     E1's RTL again, one stock repair round      +15.4      +7.0      +1,094       907 hold buffers
+E4     nets that the change did not touch are      +15.3      +8.0      +295         supply pins of
+       marked not to be touched in repair                                            fill left open
+E5     marks taken off before fill                 +15.3      +8.0      +295         skew 84.4 ps
+E6     new clock gates take the sibling's cell     +12.0      +8.0      +292         chains broken
+E7     one net per scan pin, chains traced again   +8.8       +8.0      +281         density 71.0%
+E8     new flops spread 5 um apart                 +14.7      +7.4      +308         density 68.8%
+E9     new cells moved to bins with room (57%)     +8.6       +8.0      +312         density 62.2%
+E10    bins filled to 52% at most                  +4.5       +7.2      +308         all checks pass
+=====  ==========================================  =========  ========  ===========  ===================
+
+"Cells" is the growth in cells without fill over the release's 81,335. The frozen check counts added and removed
+cells apart: 1,193 added in E3, 391 in E6 and 380 in E7, against the goal of 400, with 99 removed in each.
+
+Hold buffers on the release's endpoints (E1 to E3)
+--------------------------------------------------
+
+The release's own repair left hold at exactly its 8 ps margin on hundreds of endpoints. With the router's own
+rounds of repair (E1), which price most nets by a quick extraction, 1,313 hold buffers went to 1,260 endpoints,
+nearly all of them the release's own. A margin of 7 ps (E2) still took 1,009, and one stock round of
+``repair_timing`` on the stage's full extraction (E3) took 907. A session on E3's routed database before repair
+found only 19 endpoints under 8 ps in any scene:
+
+::
+
+  DIAG scene ff hold endpoints under 8 ps: 2
+  DIAG scene shift_ff hold endpoints under 8 ps: 19
+
+so the repair kept slack in hand of its own and reached the endpoints that sat at 8.0 ps. From E4 on, every net
+that the change did not touch is marked not to be touched during repair, so buffers go only onto new and changed
+nets. E4 added 129 cells in repair against 922 in E3. The marks also held the supply nets, so the fill's supply
+pins were left open (1,470,786 of them in E4), and E5 takes the marks off before fill.
+
+E2 moved the increment of the counter off the stall, so that it no longer waited for a stall that arrives from
+the middle of the north edge. The hold multiplexer that this needs, on the clear path of ``core_rst_q``, was
+330 ps late and repair could not close it. The RTL went back to E1's form, which repair closes.
+
+Clock gates and skew (E5, E6)
+-----------------------------
+
+The RTL's clock gate wrapper maps to ``ICGx1``. On 16 flops at the west edge its clock slew was 166.4 ps and the
+core_clk skew 84.4 ps::
+
+  SKEW FAIL ss core_clk skew 84.4 ps over all sinks, limit 60.0
+  SKEW FAIL ss clock slew 166.4 ps at u_cfg.stall_count_q[9]$_DFF_P_/CLK, limit 60.0
+
+The tree builder had sized each sibling gate of the release (``ICGx8DC``), so from E6 a new gate takes its
+sibling's cell. The skew is then the release's 56.1, 44.8 and 40.3 ps at SS, TT and FF.
+
+Scan stitching (E6, E7)
+-----------------------
+
+E6's layout failed the scan shift simulation before it ran: the chain trace stopped in 11 of 16 chains. Where a
+cut moved and the path that it left had no buffer, the edit script moved the same ``SI`` pin twice, once as the
+tail of the path from ``scan_in`` and once as the head of the path without ends. From E7 every scan pin is given
+one net, a pin asked for twice stops the script, and the script traces all 16 chains again on the edited
+connections before it writes anything. Dropping one of its pin moves by hand made that trace fail, as it should::
+
+  ECO1 FAIL chain 0: after 28 elements u_cfg._036_ leads to 0 stages
+
+The same session found that the release's scan script had only ever traced the placed netlist. Its buffer
+pattern missed the ``HB`` hold cells that routing adds, so it read the routed release's chains as broken (180 of
+18,824 flops), and the cell models had no model for the clock gates of other drives. Both are mended (aebfe6d),
+and the scan shift simulation passes on the routed release too: 16 chains of 1,176 and 1,177 flops, 0 bits wrong.
+
+Density (E7 to E10)
+-------------------
+
+The density check holds placement to 60% in 8.64 um bins. On a finished layout we count no fill, and the ECO must
+not fill any bin past the limit that the release had not already filled (the release's own routed block has one
+bin at 64.4%). In E7 the bin at (8.6, 60.5) um, beside the status gate at the west edge, rose from 50.9% to 71.0%
+with 16 flops, 61 gates, 28 hold buffers and 18 repair buffers. Spreading the flops (E8) gave 68.8%. From E9 the
+edit script fills bins in order of distance from each cell's place, to 57% in E9 (62.2%, from the hold buffers
+that followed) and to 52% in E10, which passes::
+
+  1 bins over 60.0%, 0 of them fuller than before the change
+  PASS no bin over the limit is fuller than before the change
+
+E10
+===
+
+E10 is the ECO of release 1.1.
+
+::
+
+  ECO1 235 cells added, 522 nets touched by the edits
+  ECO1 36 cells from design repair
+  ECO1 558 nets routed again, detailed route violations: 0
+  ECO1 136 cells from timing repair, detailed route violations: 0
+  ECO1 setup ss WNS      4.5 ps  TNS        0.0 ps
+  ECO1 hold  ff WNS      7.2 ps  TNS        0.0 ps
+  ECO1 unrouted nets: 0
+  ECO1 unconnected supply pins: 0
+  SKEW ss core_clk sinks 18485, insertion 332.0 to 388.1 ps, mean 354.3, skew 56.1 ps
+  PASS clock trunks: 1026 nets, 0.000 um of wire below M5 outside via stacks to pins
+  PASS reserved tracks (324 on M6, 1485 on M7): 0 block shapes in them
+  18880 of 18880 scan flops on 16 chains, lengths 1180 to 1180
+  SCAN PASS
+
+The edit script copied 177 cone gates, 56 scan flops and 2 clock gates, removed the 99 cells of the old read
+path, and changed 147 scan links. The chains are 16 of 1,180 flops each, none inverting, with the two lockup
+latches where they were.
