@@ -142,7 +142,9 @@ foreach scene [get_scenes] {
 }
 puts "ECO1 $setup_misses setup endpoints under the margin and $hold_misses hold endpoints under the margin"
 if {$setup_misses || $hold_misses} {
-  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  # Only the longest delay cell is offered to hold repair, since the ECO's own target counts cells: with
+  # all four, hold took 94 cells in run E10.
+  unset_dont_use {HB4xp67_ASAP7_75t_*}
   set before [dict create]
   foreach inst [$block getInsts] { dict set before $inst 1 }
   global_route -start_incremental

@@ -728,22 +728,38 @@ class Patch:
                     break
                 cell = self.new[driver[0]][0]
                 net = self.new[driver[0]][1]['CLK' if GATE.match(cell) else 'A']
+        # The flops of one clock gate go in as one run, after the flop nearest to their middle and in the
+        # order of a walk from that flop, so that only the link into the run joins two clock branches and
+        # needs hold repair.
         inserted_after = defaultdict(list)
-        for name in sorted(new_flops, key=lambda n: (new_domain[n], n)):
+        groups = defaultdict(list)
+        for name in new_flops:
+            groups[self.clock_net_of_new(name)].append(name)
+        for clock in sorted(groups):
+            members = groups[clock]
+            middle = (sum(self.location[name][0] for name in members) / len(members),
+                      sum(self.location[name][1] for name in members) / len(members))
+            group_domain = new_domain[members[0]]
             best = None
             for index, instance in enumerate(order):
-                if domain[instance] != new_domain[name] or self.element(instance)[2] != 'flop':
+                if domain[instance] != group_domain or self.element(instance)[2] != 'flop':
                     continue
                 if index + 1 < len(order) and domain[order[index + 1]] != domain[instance]:
                     continue
                 if index + 1 < len(order) and self.element(order[index + 1])[2] == 'latch':
                     continue
-                distance = math.dist(self.centre(instance), self.location[name])
+                distance = math.dist(self.centre(instance), middle)
                 if best is None or distance < best[0]:
                     best = (distance, instance)
             if best is None:
-                raise EcoError(f'no chain position for {name} in {new_domain[name]}')
-            inserted_after[best[1]].append(name)
+                raise EcoError(f'no chain position for the flops on {clock} in {group_domain}')
+            here = self.centre(best[1])
+            left = sorted(members)
+            while left:
+                name = min(left, key=lambda item: math.dist(self.location[item], here))
+                left.remove(name)
+                inserted_after[best[1]].append(name)
+                here = self.location[name]
         combined = []
         for instance in order:
             combined.append(instance)
