@@ -1,5 +1,5 @@
 =========================================
-Revision 1.1 ECO: runs E1 to E10 and ESO1
+Revision 1.1 ECO: runs E1 to E12 and ESO1
 =========================================
 
 The stall counter of revision 1.1 went into release 1.0's routed database (R15) as an ECO. Each run below is
@@ -29,7 +29,9 @@ E6     new clock gates take the sibling's cell     +12.0      +8.0      +292    
 E7     one net per scan pin, chains traced again   +8.8       +8.0      +281         density 71.0%
 E8     new flops spread 5 um apart                 +14.7      +7.4      +308         density 68.8%
 E9     new cells moved to bins with room (57%)     +8.6       +8.0      +312         density 62.2%
-E10    bins filled to 52% at most                  +4.5       +7.2      +308         all checks pass
+E10    bins filled to 52% at most                  +4.5       +7.2      +308         407 cells added
+E11    hold repair offered only HB4xp67            +8.7       +7.2      +304         403 cells added
+E12    new flops of one gate in one chain run      +8.7       +8.0      +278         377, all checks pass
 =====  ==========================================  =========  ========  ===========  ===================
 
 "Cells" is the growth in cells without fill over the release's 81,335. The frozen check counts added and removed
@@ -99,10 +101,21 @@ that followed) and to 52% in E10, which passes::
   1 bins over 60.0%, 0 of them fuller than before the change
   PASS no bin over the limit is fuller than before the change
 
-E10
+Cells added (E10 to E12)
+------------------------
+
+The frozen check counts every new cell against the goal of 400, set before the first run. E10 added 407: 177
+cone gates, 56 flops and 2 clock gates, 36 buffers from design repair, 42 from setup repair and 94 hold cells. The
+spreading of E9 and E10 had put each new flop after a different flop of the release, so each of 51 links joined
+a gated clock branch to a free one and needed hold cells. Offering hold repair only the longest delay cell (E11)
+saved 4 cells. From E12 the flops of one clock gate go into a chain as one run, in the order of a walk from the
+flop nearest to their middle, so only the link into each run joins two branches. E12 added 377 cells: 235 from
+the edits, 29 from design repair and 113 from timing repair.
+
+E12
 ===
 
-E10 is the ECO of release 1.1.
+E12 is the ECO of release 1.1.
 
 ::
 
