@@ -131,44 +131,50 @@ report_checks -path_delay min -scenes shift_ss -group_path_count 5 -fields {slew
 if {[info exists ::env(ECO1_STOP)] && $::env(ECO1_STOP) eq "routed"} { exit 0 }
 
 # TIMING REPAIR
-# One stock round on the extracted layout. Cells of the release stay locked and untouched, and
-# so do the nets that the change did not touch. The release left hold at 8.0 ps on hundreds of
-# endpoints, and repair keeps some slack in hand of its own, so with those nets free it sent 907
-# hold buffers to endpoints of the release where only 19 were under the margin (run E3).
+# One stock round on the extracted layout, whatever the counts below. Cells of the release stay
+# locked and untouched, and so do the nets that the change did not touch. The release left hold
+# at 8.0 ps on hundreds of endpoints, and repair keeps some slack in hand of its own, so with
+# those nets free it sent 907 hold buffers to endpoints of the release where only 19 were under
+# the margin (run E3).
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1]]
 set hold_misses 0
 foreach scene [get_scenes] {
   incr hold_misses [llength [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]]
 }
 puts "ECO1 $setup_misses setup endpoints under the margin and $hold_misses hold endpoints under the margin"
-if {$setup_misses || $hold_misses} {
-  # Only the longest delay cell is offered to hold repair, since the ECO's own target counts cells: with
-  # all four, hold took 94 cells in run E10.
-  unset_dont_use {HB4xp67_ASAP7_75t_*}
-  set before [dict create]
-  foreach inst [$block getInsts] { dict set before $inst 1 }
-  global_route -start_incremental
-  free_touched_nets
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
-  bar_cells
-  set repaired 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $before $inst]} continue
-    incr repaired
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set eco_touched [$net getName] 1 }
-    }
+# Only the longest delay cell is offered to hold repair, since the ECO's own target counts cells: with
+# all four, hold took 94 cells in run E10.
+unset_dont_use {HB4xp67_ASAP7_75t_*}
+set before [dict create]
+foreach inst [$block getInsts] { dict set before $inst 1 }
+global_route -start_incremental
+free_touched_nets
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
+# The design repair before routing worked on estimated wires, and the long nets of the copied read
+# path came out over the slew limit once routed (14 pins up to 377 ps in run E12), so it runs again
+# on the extracted wires. Ahead of the setup repair it left that repair only sizing, which stopped
+# at -66 ps (run E13), so it runs after it, and setup is repaired once more behind it.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+bar_cells
+set repaired 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst]} continue
+  incr repaired
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set eco_touched [$net getName] 1 }
   }
-  detailed_placement
-  check_placement
-  global_route -end_incremental
-  detailed_route {*}$route_args -verbose 1
-  puts "ECO1 $repaired cells from timing repair, detailed route violations: [detailed_route_num_drvs]"
-  extract_routed eco1
-  report_stage_slack eco1_repaired
 }
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route {*}$route_args -verbose 1
+puts "ECO1 $repaired cells from timing repair, detailed route violations: [detailed_route_num_drvs]"
+extract_routed eco1
+report_stage_slack eco1_repaired
 
 # FILL AND SUPPLIES
 # The marks come off first, since the supply nets cannot take the fill's pins while marked.
@@ -221,6 +227,12 @@ foreach inst $eco_cells {
 }
 report_checks -path_delay max -scenes ss -through [get_pins $new_pins] -group_path_count 5 -digits 1 > $report_dir/setup_new_ss.rpt
 report_checks -path_delay min -scenes ff -through [get_pins $new_pins] -group_path_count 5 -digits 1 > $report_dir/hold_new_ff.rpt
+
+report_check_types -max_slew -max_capacitance -violators -scene ss > $report_dir/limits_ss.rpt
+set handle [open $report_dir/limits_ss.rpt]
+set violators [regexp -all {VIOLATED} [read $handle]]
+close $handle
+puts "ECO1 slew and capacitance violators at ss: $violators"
 
 set cells 0
 foreach inst [$block getInsts] {

@@ -1,5 +1,5 @@
 =========================================
-Revision 1.1 ECO: runs E1 to E12 and ESO1
+Revision 1.1 ECO: runs E1 to E14 and ESO1
 =========================================
 
 The stall counter of revision 1.1 went into release 1.0's routed database (R15) as an ECO. Each run below is
@@ -31,7 +31,12 @@ E8     new flops spread 5 um apart                 +14.7      +7.4      +308    
 E9     new cells moved to bins with room (57%)     +8.6       +8.0      +312         density 62.2%
 E10    bins filled to 52% at most                  +4.5       +7.2      +308         407 cells added
 E11    hold repair offered only HB4xp67            +8.7       +7.2      +304         403 cells added
-E12    new flops of one gate in one chain run      +8.7       +8.0      +278         377, all checks pass
+E12    new flops of one gate in one chain run      +8.7       +8.0      +278         377 added, 14 pins
+                                                                                     over the slew limit
+E13    design repair again on extracted wires,     -78.1      +8.0      +237         setup repair stuck
+       ahead of setup repair                                                         at -66 ps
+E14    setup repair, design repair, setup repair   +8.7       +8.0      +289         388 added, all
+                                                                                     checks pass
 =====  ==========================================  =========  ========  ===========  ===================
 
 "Cells" is the growth in cells without fill over the release's 81,335. The frozen check counts added and removed
@@ -112,27 +117,42 @@ saved 4 cells. From E12 the flops of one clock gate go into a chain as one run, 
 flop nearest to their middle, so only the link into each run joins two branches. E12 added 377 cells: 235 from
 the edits, 29 from design repair and 113 from timing repair.
 
-E12
+Slew (E12 to E14)
+-----------------
+
+An early sign-off run on E10's layout (electrical, slack, equivalence, crossings, structure and frozen checks)
+passed all but the slew limit: 8 pins over 0.32 ns at SS, the worst 0.364 ns on a scan link into
+``u_queue.g_lane[2].g_entry[6].fields_q[0]``. A session on E12 found 14 pins over the limit, on the copied read
+path's long nets and their buffers (up to 377 ps), because the design repair had run on estimated wires before
+routing. E13 ran the design repair again on the extracted wires, ahead of the setup repair, which then only
+sized cells and stopped at -66 ps. E14 repairs setup, then slew, then setup again, and ends with no slew or
+capacitance violator at SS.
+
+E14
 ===
 
-E12 is the ECO of release 1.1.
+E14 is the ECO of release 1.1, and a second run of the stage repeated E12's DEF byte for byte before it, so the
+stage repeats at its fixed thread count.
 
 ::
 
-  ECO1 235 cells added, 522 nets touched by the edits
-  ECO1 36 cells from design repair
-  ECO1 558 nets routed again, detailed route violations: 0
-  ECO1 136 cells from timing repair, detailed route violations: 0
-  ECO1 setup ss WNS      4.5 ps  TNS        0.0 ps
-  ECO1 hold  ff WNS      7.2 ps  TNS        0.0 ps
+  ECO1 235 cells added, 492 nets touched by the edits
+  ECO1 29 cells from design repair
+  ECO1 521 nets routed again, detailed route violations: 0
+  ECO1 124 cells from timing repair, detailed route violations: 0
+  ECO1 setup ss WNS      8.7 ps  TNS        0.0 ps
+  ECO1 hold  ff WNS      8.0 ps  TNS        0.0 ps
+  ECO1 shift hold ff WNS      8.0 ps  TNS        0.0 ps
+  ECO1 slew and capacitance violators at ss: 0
   ECO1 unrouted nets: 0
   ECO1 unconnected supply pins: 0
-  SKEW ss core_clk sinks 18485, insertion 332.0 to 388.1 ps, mean 354.3, skew 56.1 ps
+  SKEW ss core_clk sinks 18485, insertion 331.9 to 388.1 ps, mean 354.3, skew 56.1 ps
   PASS clock trunks: 1026 nets, 0.000 um of wire below M5 outside via stacks to pins
   PASS reserved tracks (324 on M6, 1485 on M7): 0 block shapes in them
   18880 of 18880 scan flops on 16 chains, lengths 1180 to 1180
   SCAN PASS
 
 The edit script copied 177 cone gates, 56 scan flops and 2 clock gates, removed the 99 cells of the old read
-path, and changed 147 scan links. The chains are 16 of 1,180 flops each, none inverting, with the two lockup
-latches where they were.
+path, and changed 105 scan links. The chains are 16 of 1,180 flops each, none inverting, with the two lockup
+latches where they were. The worst setup path at SS is one of the release's, from ``u_cfg.cfg_enable_q`` to a
+clock gate of the record queue, whose net now also feeds the counter (+15.6 ps in R15).
