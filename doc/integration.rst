@@ -408,7 +408,7 @@ Notes for the cluster:
 Release 1.1
 ===========
 
-Release 1.1 adds the stall counter of revision 1.1 as an ECO on release 1.0's routed block (run E10). Placed
+Release 1.1 adds the stall counter of revision 1.1 as an ECO on release 1.0's routed block (run E14). Placed
 copies of release 1.0 take release 1.1 with no change. The ECO's abstract keeps every pin, the outline and every
 reserved track of release 1.0 (``make eco1-views-check``, which also runs every check of the hand-off views
 section on the ECO's layout), and its views are committed in ``views/eco1/``.
@@ -419,10 +419,13 @@ What changes for the cluster:
   and the counter's rules are in the interface specification (Stall counter).
 - The scan chains are 16 of 1,180 flops each (1,176 and 1,177 before), and none inverts, where chains 0 to 7
   inverted in release 1.0. A test program that loads the chains must take the new lengths and polarities.
-- The timing models are those of the ECO's layout, in ``views/eco1/``. The ports' timing moves only where the
-  ring node's read path was copied (the ``ring_out_data`` outputs).
+- The timing models are those of the ECO's layout, in ``views/eco1/``. Against release 1.0's routed block, at SS
+  in the functional mode, the ``retire_stall`` output has 20.6 ps less setup slack (74.3 ps against 94.9 ps),
+  because the stall flop now also drives the counter, and ``ring_out_valid`` 15.4 ps less of its 3.6 ns. The
+  scan outputs move by up to 51 ps with the chain ends (3.25 ns of slack at least), and every other port by
+  5.2 ps or less (run E14, ``make eco1-views-check`` against ``make views-check`` of R15).
 - Power and IR drop are those of sign-off run ESO1 (below).
 
 What does not change: the ports, pin shapes and pin order, the outline and the reserved tracks, the placement
 rule and the keep-out in the gap between copies, the IR feed points, the SDC, and the clock insertion delay at
-every corner (332.0 to 388.1 ps on core_clk at SS, skew 56.1 ps, the same as release 1.0 to 0.1 ps).
+every corner (331.9 to 388.1 ps on core_clk at SS, skew 56.1 ps, the same as release 1.0).
