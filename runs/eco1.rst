@@ -156,3 +156,15 @@ The edit script copied 177 cone gates, 56 scan flops and 2 clock gates, removed 
 path, and changed 105 scan links. The chains are 16 of 1,180 flops each, none inverting, with the two lockup
 latches where they were. The worst setup path at SS is one of the release's, from ``u_cfg.cfg_enable_q`` to a
 clock gate of the record queue, whose net now also feeds the counter (+15.6 ps in R15).
+
+Worst paths through the new logic (E14, the stage's own extraction):
+
+==========  ====================================================================  =========
+Check       Path                                                                  Slack ps
+==========  ====================================================================  =========
+setup, SS   ``u_stall.stall_q`` to ``u_cfg.stall_count_q[13]`` (core_clk)         +24.7
+setup, SS   ``u_cfg.core_shadow_enable_q`` to ``u_cfg.stall_count_q[4]``          +288.0
+            (ring to core, bounded by one core period)
+hold, FF    ``u_cfg.core_status_stalls_q[5]`` to ``[9]``, a scan link              +23.8
+hold, FF    ``u_cfg.ring_core_link_rst_q`` to ``u_cfg.snapshot_stalls_q[15]``      +24.4
+==========  ====================================================================  =========
