@@ -602,3 +602,33 @@ check, written by ``signoff run --record``.
      -
      - SIGNOFF PASS with the release bars, 30 checks
      - `outline.rst <outline.rst>`_
+   * - REL3
+     - a5f12fc (release 1.0 and its records), fresh clone, ``make signoff THREADS=8``
+     - sign-off
+     - +23.7
+     - 0
+     - +6.1
+     - 6, 4
+     - 0 (drc deck)
+     - SIGNOFF PASS, 30 checks, record 17 of 17
+     - `eco1.rst <eco1.rst>`_
+   * - E1 to E13
+     - the revision 1.1 ECO stage on R15's final database while it was written (between cdd9085 and 27a8560), one change a run
+     - ECO
+     -
+     -
+     -
+     -
+     - 0
+     - see the record
+     - `eco1.rst <eco1.rst>`_
+   * - E14
+     - 27a8560, ``make eco1``: edits, placement with the release locked, repair of the touched nets only
+     - ECO, views
+     - +8.7
+     - 0
+     - +8.0
+     -
+     - 0
+     - 81,624 cells (388 added, 99 removed), skew 56.1 ps, rules, scan shift and density checks pass
+     - `eco1.rst <eco1.rst>`_
