@@ -424,7 +424,9 @@ What changes for the cluster:
   because the stall flop now also drives the counter, and ``ring_out_valid`` 15.4 ps less of its 3.6 ns. The
   scan outputs move by up to 51 ps with the chain ends (3.25 ns of slack at least), and every other port by
   5.2 ps or less (run E14, ``make eco1-views-check`` against ``make views-check`` of R15).
-- Power and IR drop are those of sign-off run ESO1 (below).
+- Power is 184.04 mW per copy at TT on the workload, against 184.01 mW, and the static IR drop 0.954% on VDD and
+  0.811% on VSS, against 0.953% and 0.810% (sign-off runs ESO1 and SO9). The IR figure stays an upper bound, as
+  in the power section.
 
 What does not change: the ports, pin shapes and pin order, the outline and the reserved tracks, the placement
 rule and the keep-out in the gap between copies, the IR feed points, the SDC, and the clock insertion delay at

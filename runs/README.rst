@@ -632,3 +632,14 @@ check, written by ``signoff run --record``.
      - 0
      - 81,624 cells (388 added, 99 removed), skew 56.1 ps, rules, scan shift and density checks pass
      - `eco1.rst <eco1.rst>`_
+   * - ESO1
+     - 27a8560, fresh clone, ``make eco1-signoff THREADS=8 SIGNOFF_FLAGS=--record``: release 1.0 rebuilt
+       (R15's DEF), the ECO (E14's DEF), its views, views check, own checks and the whole sign-off run
+     - sign-off
+     - +13.4
+     - 0
+     - +6.2
+     -
+     - 0 (drc deck)
+     - SIGNOFF PASS for trc_eco1, 30 checks, frozen and goals met, 13,420 um2 of cells
+     - `eco1.rst <eco1.rst>`_

@@ -168,3 +168,45 @@ setup, SS   ``u_cfg.core_shadow_enable_q`` to ``u_cfg.stall_count_q[4]``        
 hold, FF    ``u_cfg.core_status_stalls_q[5]`` to ``[9]``, a scan link              +23.8
 hold, FF    ``u_cfg.ring_core_link_rst_q`` to ``u_cfg.snapshot_stalls_q[15]``      +24.4
 ==========  ====================================================================  =========
+
+ESO1
+====
+
+A fresh clone in the project's working folder, with an empty build folder, ran ``make eco1-signoff THREADS=8
+SIGNOFF_FLAGS=--record``. It was cloned at 4cc3315 and stopped twice while E12 and E14 were made, and each time
+pulled forward before it ran again, to 27a8560 in the end. The commits between touch only the ECO's files, so the
+release stages that its first start built stood. It rebuilt release 1.0 to its final database, with a routed DEF
+equal byte for byte to R15's, and its last start ran the ECO stage, with a DEF equal byte for byte to E14's, the
+ECO's views, the views check, the project's checks on the ECO's layout, and the whole sign-off run of
+``signoff/trc_eco1.toml``, in 52 minutes.
+
+::
+
+  PASS  frozen       7 of 7 items passed, 439 s
+  PASS  goals        7 of 7 items passed, 0 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: ... cell_area_um2=13420 wire_length_um=1.1687e+06 power_mw=184.04 period_ns=0.68966
+    setup_slack_ns=0.013365 hold_slack_ns=0.006222 timed_endpoints=78604 ...
+  SIGNOFF PASS trc_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+==============================  ===============  ===============
+Figure                          SO9 (release)    ESO1 (ECO)
+==============================  ===============  ===============
+Setup slack, SS                 +23.65 ps        +13.37 ps
+Hold slack, FF                  +6.14 ps         +6.22 ps
+Port register skew, core_clk    31.8 ps          31.8 ps
+Power, TT, workload             184.01 mW        184.04 mW
+IR drop, VDD and VSS            0.953%, 0.810%   0.954%, 0.811%
+Cell area                       13,377 um2       13,420 um2
+Wire length                     1.164 m          1.169 m
+Timed endpoints                 78,376           78,604
+Cells added, removed            -                388, 99
+Cells moved, resized            -                0, 0
+Nets rerouted                   -                800
+==============================  ===============  ===============
+
+The frozen check found no change in the ports, pins, pin order or outline, no release cell moved, and only the
+listed removals and new clock sinks, with every listed name matching a change. The ECO's figures are in
+``runs/signoff.csv`` under ``trc_eco1`` for the record check of later runs. Sign-off's DRC deck ran on its
+sample of 106 of the die's 528 windows, as in every run, and found nothing beyond the classes that stock blocks
+break too.

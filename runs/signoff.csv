@@ -14,3 +14,18 @@ trc,setup_slack_ns,0.02365
 trc,synth_cells,58640
 trc,timed_endpoints,78376
 trc,wire_length_um,1.16432e+06
+trc_eco1,bench_records_per_cycle,1
+trc_eco1,bench_stall_low_buffer_cycles,0
+trc_eco1,cell_area_um2,13419.9
+trc_eco1,core_area_um2,49268.7
+trc_eco1,die_area_um2,49268.7
+trc_eco1,excepted_endpoints,2264
+trc_eco1,exceptions,28
+trc_eco1,hold_slack_ns,0.006222
+trc_eco1,max_delays_ns,15.9397
+trc_eco1,period_ns,0.689655
+trc_eco1,power_mw,184.038
+trc_eco1,setup_slack_ns,0.013365
+trc_eco1,synth_cells,58767
+trc_eco1,timed_endpoints,78604
+trc_eco1,wire_length_um,1.16873e+06
