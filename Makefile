@@ -28,7 +28,7 @@ help:
 	@echo '  abutment-check edge-access-check cluster-rules   cluster checks on the committed abstract'
 	@echo '  rules picture checks   rules report, pictures, floorplan and density checks'
 	@echo '  xprop scan-sim vt ir-sources ir-sources-check   own checks (tools/checks.mk)'
-	@echo '  bench bench-verilator bench-poppy model-test unit-test   simulations (tools/sim.mk)'
+	@echo '  bench model-test unit-test   simulations, one target for each simulator in tools/sim.mk'
 	@echo '  equiv-final       equivalence of the final netlist with the RTL (tools/equiv.mk)'
 	@echo '  signoff           everything above and the whole sign-off run of signoff/trc.toml'
 	@echo '  ci                the continuous-integration steps (scripts/ci.sh)'
