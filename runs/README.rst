@@ -643,3 +643,13 @@ check, written by ``signoff run --record``.
      - 0 (drc deck)
      - SIGNOFF PASS for trc_eco1, 30 checks, frozen and goals met, 13,420 um2 of cells
      - `eco1.rst <eco1.rst>`_
+   * - REL4
+     - 27a8560 in ESO1's clone, release 1.0's ``make signoff THREADS=8`` after the ECO
+     - sign-off
+     - +23.7
+     - 0
+     - +6.1
+     - 6, 4
+     - 0 (drc deck)
+     - SIGNOFF PASS, 30 checks, SO9's record compared (17 of 17 equal)
+     - `eco1.rst <eco1.rst>`_

@@ -210,3 +210,12 @@ listed removals and new clock sinks, with every listed name matching a change. T
 ``runs/signoff.csv`` under ``trc_eco1`` for the record check of later runs. Sign-off's DRC deck ran on its
 sample of 106 of the die's 528 windows, as in every run, and found nothing beyond the classes that stock blocks
 break too.
+
+REL4
+====
+
+In ESO1's clone, at 27a8560, release 1.0's own ``make signoff THREADS=8`` then built the release's views, ran the
+views check, the project's checks and the whole sign-off run of ``signoff/trc.toml``. It ended
+``SIGNOFF PASS trc: 30 passed``, with the record check's 17 figures equal to SO9's (setup +23.65 ps, hold
++6.14 ps, 184.01 mW, 13,377 um2 of cells). Release 1.0 is therefore still built and signed off unchanged next to
+release 1.1. REL3, on a fresh clone of a5f12fc before any of this work, had ended the same way.
