@@ -5,7 +5,7 @@ One row for each run that decided something. Figures are at the SS corner, with 
 up to placement and extracted wires from R3 on, unless the row says otherwise. Hold is the
 worst hold slack at FF. Area is the placed standard-cell area, without the SRAMs. Stages not
 reached are left empty. ``signoff.csv`` holds the figures of run SO9 for sign-off's record
-check, written by ``signoff run --record``.
+check, and those of ESO1 under ``trc_eco1`` for the ECO's, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
