@@ -19,7 +19,7 @@ export NETLIST := $(BUILD)/synth/trc_top.v
 all: place
 
 help:
-	@echo 'Release 1.0 (stages run in order, each only when its inputs changed)'
+	@echo 'Stages run in order, each only when its inputs changed'
 	@echo '  synth floorplan place cts route eco final   stages of the flow, each into build/STAGE'
 	@echo '  gds               GDS of the final database'
 	@echo '  views             abstract and timing models into build/views (from an empty folder)'
@@ -32,11 +32,6 @@ help:
 	@echo '  equiv-final       equivalence of the final netlist with the RTL (tools/equiv.mk)'
 	@echo '  signoff           everything above and the whole sign-off run of signoff/trc.toml'
 	@echo '  ci                the continuous-integration steps (scripts/ci.sh)'
-	@echo 'Revision 1.1 ECO (on the release database)'
-	@echo '  eco1-src eco1-synth eco1-stage eco1   patched copy, its synthesis, the ECO stage with skew and rules'
-	@echo '  eco1-gds eco1-views eco1-views-check eco1-views-commit   GDS and views of the ECO'
-	@echo '  eco1-checks eco1-bench   own checks and bench runs on the ECO'
-	@echo '  eco1-signoff      the release database, the ECO and the whole sign-off run of signoff/trc_eco1.toml'
 
 # STAGE STAMPS
 # A stage reruns when the content of its inputs changes. Each stamp holds the hashes of
@@ -373,130 +368,6 @@ SIGNOFF_FLAGS ?=
 signoff: final gds views views-check checks
 	$(MAKE) xprop scan-sim vt ir-sources-check
 	signoff run signoff/trc.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trc
-
-# REVISION 1.1 ECO
-# Revision 1.1 goes in as an ECO on release 1.0's routed database, which the stages above
-# build unchanged. eco/eco1.patch changes a copy of the RTL, the reference model and the
-# testbench in $(ECO1)/src. The patched RTL is synthesized with the release's script, its
-# changed cones are copied into the final database (scripts/eco_patch.py writes the edits),
-# and flow/eco1.tcl places, stitches, repairs and routes only what changed.
-ECO1 := $(BUILD)/eco1
-ECO1_SRC := $(ECO1)/src
-ECO1_PATCH := eco/eco1.patch
-ECO1_COPIED := $(RTL) model/trc_model_pkg.sv tb/trc_tb.sv
-ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL))
-ECO1_BENCH := $(ECO1_SRC)/model/trc_model_pkg.sv $(ECO1_SRC)/tb/trc_tb.sv
-ECO1_CHANGED := u_ring.out_data_q*
-ECO1_SIBLINGS := u_cfg.u_stall_count_gate.u_cell=u_cfg.u_core_status_gate.u_cell \
-  u_regs.u_hold_gate.u_cell=u_regs.u_config_gate.u_cell
-ECO1_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram_256x64.lef
-
-.PHONY: eco1-src eco1-synth eco1-stage eco1 eco1-gds eco1-views eco1-views-commit eco1-views-check eco1-checks eco1-bench \
-  eco1-signoff
-
-$(ECO1_SRC)/inputs.sha: FORCE
-	$(call stamp,patch -p1,$(ECO1_PATCH) $(ECO1_COPIED))
-
-$(ECO1_SRC)/patched: $(ECO1_SRC)/inputs.sha
-	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/model $(ECO1_SRC)/tb
-	cp --parents $(ECO1_COPIED) $(ECO1_SRC)/
-	patch -p1 -s -d $(ECO1_SRC) < $(ECO1_PATCH)
-	printf '%s\n' tb/models/fakeram_256x64.v $(ECO1_BENCH) > $(ECO1_SRC)/bench.f
-	@touch $@
-
-eco1-src: $(ECO1_SRC)/patched
-
-# Synthesis of the patched RTL, with the release's script and settings
-$(ECO1)/synth/inputs.sha: $(ECO1_SRC)/patched FORCE
-	$(call stamp,$(SYNTH),$(ECO1_RTL) $(SDC_ALL) tools/synth.tcl)
-
-$(ECO1)/synth/trc_top.v: $(ECO1)/synth/inputs.sha
-	/usr/bin/time -v $(SYNTH) $(@D) $(THREADS) $(SDC_FUNC) $(ECO1_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-
-eco1-synth: $(ECO1)/synth/trc_top.v
-
-# Edits: new registers, the changed registers' cones, the dead cells of the old cones and the
-# scan links, from the release's routed DEF and the patched netlist
-$(ECO1)/edits.tcl: $(BUILD)/final/trc_top.odb $(ECO1)/synth/trc_top.v scripts/eco_patch.py scripts/def_parse.py
-	python3 scripts/eco_patch.py $(BUILD)/final/trc_top.def $(ECO1)/synth/trc_top.v $(addprefix --lef ,$(ECO1_LEFS)) \
-	  $(addprefix --changed ,$(ECO1_CHANGED)) $(addprefix --sibling ,$(ECO1_SIBLINGS)) \
-	  --tcl $@.new --removed $(ECO1)/removed.txt > $(ECO1)/edits.log 2>&1 || (cat $(ECO1)/edits.log; exit 1)
-	@cat $(ECO1)/edits.log
-	@mv $@.new $@
-
-# The stage
-ECO1_SCRIPTS := flow/setup.tcl flow/eco1.tcl flow/rules.tcl $(PNR_HOOKS)
-
-$(ECO1)/inputs.sha: $(ECO1)/edits.tcl FORCE
-	$(call stamp,$(PNR),$(BUILD)/final/trc_top.odb $(ECO1)/edits.tcl $(SDC_ALL) $(ECO1_SCRIPTS))
-
-# The router's results follow its thread count, so the stage runs at the count of run E10 whatever
-# THREADS the release's stages take.
-ECO1_THREADS := 6
-
-$(ECO1)/trc_top.odb: $(ECO1)/inputs.sha
-	THREADS=$(ECO1_THREADS) /usr/bin/time -v $(PNR) flow/eco1.tcl > $(@D)/eco1.log 2>&1 || (tail -30 $(@D)/eco1.log; exit 1)
-	@grep -E '^ECO1' $(@D)/eco1.log
-
-eco1-stage: $(ECO1)/trc_top.odb
-
-$(ECO1)/skew.rpt: $(ECO1)/trc_top.odb scripts/skew.tcl
-	$(call skew_check,eco1)
-
-$(ECO1)/rules.rpt: $(ECO1)/trc_top.odb scripts/rules_report.py
-	@python3 scripts/rules_report.py $(ECO1)/trc_top.def > $@.new || (cat $@.new; rm $@.new; exit 1)
-	@cat $@.new
-	@mv $@.new $@
-
-$(ECO1)/trc_top.gds: $(ECO1)/trc_top.odb scripts/stream_gds.py
-	klayout -zz -rd def_file=$(ECO1)/trc_top.def -rd gds_file=$@ -r scripts/stream_gds.py \
-	  > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
-	@grep '^GDS' $(@D)/gds.log
-
-$(ECO1)/layout.png: $(ECO1)/trc_top.odb scripts/layout_pictures.py
-	python3 scripts/layout_pictures.py eco $(ECO1)/trc_top.def $@ --before $(BUILD)/final/trc_top.def \
-	  > $(@D)/layout_picture.log 2>&1 || (tail $(@D)/layout_picture.log; exit 1)
-	@grep '^PICTURE' $(@D)/layout_picture.log
-
-eco1: $(ECO1)/skew.rpt $(ECO1)/rules.rpt
-eco1-gds: $(ECO1)/trc_top.gds
-
-# The ECO's views are built and checked by the release's targets in a build folder of their
-# own, $(ECO1)/views. The abstract must also keep release 1.0's pins, outline and reserved
-# tracks, which scripts/lef_compare.py checks against the committed release abstract.
-ECO1_VIEWS_VARS := BUILD=$(ECO1) VIEWS_DB=$(ECO1)/trc_top.odb VIEWS_DEF=$(ECO1)/trc_top.def VIEWS_GDS=$(ECO1)/trc_top.gds
-
-eco1-views: $(ECO1)/trc_top.gds
-	$(MAKE) --no-print-directory views $(ECO1_VIEWS_VARS)
-
-eco1-views-check: eco1-views scripts/lef_compare.py
-	$(MAKE) --no-print-directory views-check $(ECO1_VIEWS_VARS)
-	python3 scripts/lef_compare.py views/trc_top.lef $(ECO1)/views/committed/trc_top.lef
-
-eco1-views-commit: eco1-views
-	@mkdir -p views/eco1
-	cp $(addprefix $(ECO1)/views/committed/,$(VIEWS_COMMITTED)) views/eco1/
-
-# The project's checks on the ECO's layout and RTL
-ECO1_CHECK_VARS := CHECKS_BUILD=$(ECO1)/checks CHECKS_DEF=$(ECO1)/trc_top.def CHECKS_NETLIST=$(ECO1)/trc_top.v \
-  RTL="$(ECO1_RTL)" IR_CONFIG=signoff/trc_eco1.toml
-
-eco1-checks: $(ECO1)/trc_top.odb $(ECO1_SRC)/patched
-	$(MAKE) --no-print-directory xprop scan-sim vt ir-sources-check $(ECO1_CHECK_VARS)
-	python3 scripts/density.py $(ECO1)/trc_top.def --limit 60 --before $(BUILD)/final/trc_top.def
-	python3 scripts/floorplan_check.py $(ECO1)/trc_top.def
-
-# The release's bench runs and the counter's own run on the patched copy
-ECO1_BENCH_VARS := BENCH_RTL="$(ECO1_RTL)" BENCH_LIST=$(ECO1_SRC)/bench.f BENCH_BUILD=$(ECO1)/bench \
-  BENCH_RUNS="$(BENCH_RUNS) stalls" BENCH_ARGS_stalls="+test=stalls +seed=12"
-
-eco1-bench: $(ECO1_SRC)/patched
-	$(MAKE) --no-print-directory bench-verilator $(ECO1_BENCH_VARS)
-
-# Sign-off of the ECO: the release's database first, then the ECO stage, its views and checks,
-# and the whole sign-off run with the ECO's configuration.
-eco1-signoff: final eco1 eco1-gds eco1-views eco1-views-check eco1-checks
-	signoff run signoff/trc_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trc_eco1
 
 # CONTINUOUS INTEGRATION
 ci:

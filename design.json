@@ -78,7 +78,8 @@
       "+test=ring_reset +seed=8",
       "+test=resets +seed=9",
       "+test=directed +seed=10",
-      "+test=flush_release +seed=11"
+      "+test=flush_release +seed=11",
+      "+test=stalls +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

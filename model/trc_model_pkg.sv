@@ -1523,4 +1523,266 @@ package trc_model_pkg;
 
   endclass
 
+  // STALL COUNTER
+  localparam real STALLS_AGE_MIN_NS = 30.0;       // age of the snapshot that a STALLS_LO read returns
+  localparam real STALLS_AGE_MAX_NS = 90.0;
+  localparam real ENABLE_COPY_MIN_NS = 20.0;      // served CTRL write to the core copy of ENABLE
+  localparam real ENABLE_COPY_MAX_NS = 70.0;
+  // The interface specification gives no figure for these three, so they are our own bounds.
+  localparam real SERVE_SPREAD_NS = 10.0;         // the node may take a register value at either of its two stages
+  localparam real RING_RESET_COPY_NS = 100.0;     // ring_rst_n release to the core copy of the reset values
+  localparam real SNAPSHOT_RESUME_NS = 90.0;      // release of a core or ring reset to the next snapshot
+  localparam real STALLS_HISTORY_NS = 400.0;
+
+  // Possible counts, kept apart for each value that the core copy of ENABLE may hold.
+  typedef struct packed {
+    bit        valid;
+    bit [15:0] low;
+    bit [15:0] high;
+  } stall_span_t;
+
+  typedef struct {
+    real         at;
+    bit          held;      // core domain in reset, so no snapshot is taken
+    stall_span_t span [2];
+  } stall_sample_t;
+
+  typedef struct {
+    real start;
+    real finish;
+    bit  value;
+  } copy_window_t;
+
+  class trc_stall_counter;
+
+    real core_period = 0.68966;
+    stall_span_t span [2];
+    bit settled = 1'b0;            // core copy of ENABLE once every copy in flight has arrived
+    copy_window_t windows[$];      // copies in flight, oldest first
+    stall_sample_t samples[$];
+    bit core_held = 1'b0;
+    bit ring_held = 1'b0;
+    bit awaiting_copy = 1'b0;
+    real core_reset_start = -1.0e9;
+    real core_reset_end = -1.0e9;
+    real ring_reset_end = -1.0e9;
+    stall_span_t stale[$];         // snapshots that a core reset may leave in the ring domain
+    bit [255:0] hold = 256'd1;     // possible values of the STALLS_HI holding register
+
+    function new();
+      span[0] = '{1'b1, 16'd0, 16'd0};
+      span[1] = '{1'b0, 16'd0, 16'd0};
+    endfunction
+
+    static function stall_span_t merge_span(stall_span_t first, stall_span_t second);
+      if (!first.valid) return second;
+      if (!second.valid) return first;
+      return '{1'b1, first.low < second.low ? first.low : second.low, first.high > second.high ? first.high : second.high};
+    endfunction
+
+    static function bit [15:0] add_one(bit [15:0] value);
+      return value == 16'hFFFF ? value : value + 16'd1;
+    endfunction
+
+    // High bytes h with {h, value} inside the span, or every high byte of the span when the low byte is unknown.
+    static function bit [255:0] high_bytes(stall_span_t span, bit [7:0] value, bit known);
+      bit [255:0] result = '0;
+      int first;
+      int last;
+      if (!span.valid) return result;
+      if (known) begin
+        first = (int'(span.low) - int'(value) + 255) >>> 8;
+        last = (int'(span.high) - int'(value)) >>> 8;
+      end else begin
+        first = span.low[15:8];
+        last = span.high[15:8];
+      end
+      if (first < 0) first = 0;
+      for (int h = first; h <= last; h++) result[h] = 1'b1;
+      return result;
+    endfunction
+
+    function void add_sample(real now, bit held);
+      stall_sample_t sample;
+      sample.at = now;
+      sample.held = held;
+      sample.span = span;
+      samples.push_back(sample);
+      while (samples.size() > 0 && samples[0].at < now - STALLS_HISTORY_NS) void'(samples.pop_front());
+    endfunction
+
+    // Copies that must have arrived fix the settled value.
+    function void retire_windows(real now);
+      int last = -1;
+      foreach (windows[i]) if (windows[i].finish < now) last = i;
+      if (last < 0) return;
+      settled = windows[last].value;
+      repeat (last + 1) void'(windows.pop_front());
+    endfunction
+
+    // COPIES
+    function void enable_written(real served, bit value);
+      windows.push_back('{served + ENABLE_COPY_MIN_NS, served + SERVE_SPREAD_NS + ENABLE_COPY_MAX_NS, value});
+    endfunction
+
+    // A ring reset may drop a copy in flight, so every open window stays open until the copy of the reset values
+    // has arrived. The cleared snapshot stays 0 while the core domain is in reset.
+    function void ring_reset_begin();
+      ring_held = 1;
+      hold = 256'd1;
+      foreach (windows[i]) windows[i].finish = 1.0e18;
+      windows.push_back('{1.0e18, 1.0e18, 1'b0});
+      if (core_held) begin
+        stale.delete();
+        stale.push_back('{1'b1, 16'd0, 16'd0});
+      end
+    endfunction
+
+    function void ring_reset_finish(real now);
+      ring_held = 0;
+      ring_reset_end = now;
+      foreach (windows[i]) begin
+        if (windows[i].start > 1.0e17) windows[i].start = now - SERVE_SPREAD_NS;
+        if (windows[i].finish > 1.0e17) windows[i].finish = now + RING_RESET_COPY_NS;
+      end
+    endfunction
+
+    // CORE EDGES
+    // Called at every core_clk edge with retire_stall as it was in the cycle that ends at the edge.
+    function void core_edge(real now, bit stall, bit in_reset);
+      stall_span_t next [2];
+      bit [1:0] open;
+      bit [1:0] possible;
+      int last;
+
+      if (in_reset) begin
+        if (!core_held) begin
+          core_held = 1;
+          core_reset_start = now;
+          stale.delete();
+          if (!ring_held)
+            foreach (samples[i])
+              if (!samples[i].held && samples[i].at >= now - STALLS_AGE_MAX_NS - SERVE_SPREAD_NS - core_period) begin
+                if (samples[i].span[0].valid) stale.push_back(samples[i].span[0]);
+                if (samples[i].span[1].valid) stale.push_back(samples[i].span[1]);
+              end
+          if (ring_held || now < ring_reset_end + SNAPSHOT_RESUME_NS) stale.push_back('{1'b1, 16'd0, 16'd0});
+        end
+        span[0] = '{1'b1, 16'd0, 16'd0};
+        span[1] = '{1'b0, 16'd0, 16'd0};
+        awaiting_copy = 1;
+        add_sample(now, 1);
+        return;
+      end
+      if (core_held) begin
+        core_held = 0;
+        core_reset_end = now;
+      end
+      retire_windows(now);
+
+      // The copy that ends a core reset shows only when retire_stall falls, two edges after it. With ENABLE set,
+      // the two cycles in between were counted, so the last two samples are completed here.
+      if (awaiting_copy) begin
+        if (!stall) begin
+          awaiting_copy = 0;
+          possible = '0;
+          possible[settled] = 1'b1;
+          foreach (windows[i]) possible[windows[i].value] = 1'b1;
+          last = samples.size() - 1;
+          if (possible[1]) begin
+            span[1] = '{1'b1, 16'd2, 16'd2};
+            if (last >= 1) begin
+              samples[last].span[1] = '{1'b1, 16'd2, 16'd2};
+              samples[last - 1].span[1] = '{1'b1, 16'd1, 16'd1};
+            end
+          end
+          if (!possible[0]) begin
+            span[0].valid = 1'b0;
+            if (last >= 1) begin
+              samples[last].span[0].valid = 1'b0;
+              samples[last - 1].span[0].valid = 1'b0;
+            end
+          end
+        end
+        add_sample(now, 0);
+        return;
+      end
+
+      // Count
+      if (stall && span[1].valid) span[1] = '{1'b1, add_one(span[1].low), add_one(span[1].high)};
+
+      // Copy changes at this edge
+      open = '0;
+      foreach (windows[i]) if (windows[i].start <= now) open[windows[i].value] = 1'b1;
+      possible = open;
+      possible[settled] = 1'b1;
+      next[0] = possible[0] ? span[0] : '0;
+      next[1] = possible[1] ? span[1] : '0;
+      if (span[0].valid && (open[1] || !possible[0])) next[1] = merge_span(next[1], '{1'b1, 16'd0, 16'd0});
+      if (span[1].valid && (open[0] || !possible[1])) next[0] = merge_span(next[0], span[1]);
+      span = next;
+      add_sample(now, 0);
+    endfunction
+
+    // READS
+    // High bytes that a STALLS_LO read of this value may load, for a read whose data byte reached the node at
+    // the ring edge served. An empty result means the value is not possible.
+    function bit [255:0] low_read(real served, bit [7:0] value, bit known);
+      bit [255:0] result = '0;
+      foreach (samples[i])
+        if (!samples[i].held && samples[i].at >= served - STALLS_AGE_MAX_NS - core_period
+            && samples[i].at <= served + SERVE_SPREAD_NS - STALLS_AGE_MIN_NS)
+          for (int copy = 0; copy < 2; copy++) result |= high_bytes(samples[i].span[copy], value, known);
+      if (served >= core_reset_start && (core_held || served <= core_reset_end + SNAPSHOT_RESUME_NS))
+        foreach (stale[i]) result |= high_bytes(stale[i], value, known);
+      if (served <= ring_reset_end + SNAPSHOT_RESUME_NS) result |= high_bytes('{1'b1, 16'd0, 16'd0}, value, known);
+      return result;
+    endfunction
+
+    // A served read whose value was not seen may have loaded any of them.
+    function void low_unseen(real served);
+      hold |= low_read(served, 8'h00, 0);
+    endfunction
+
+    function bit low_seen(real served, bit [7:0] value);
+      bit [255:0] highs = low_read(served, value, 1);
+      if (highs == '0) begin
+        hold = low_read(served, 8'h00, 0);
+        return 0;
+      end
+      hold = highs;
+      return 1;
+    endfunction
+
+    function bit high_seen(bit [7:0] value);
+      return hold[value];
+    endfunction
+
+    function string window_text(real served);
+      stall_span_t both = '0;
+      foreach (samples[i])
+        if (!samples[i].held && samples[i].at >= served - STALLS_AGE_MAX_NS - core_period
+            && samples[i].at <= served + SERVE_SPREAD_NS - STALLS_AGE_MIN_NS)
+          both = merge_span(both, merge_span(samples[i].span[0], samples[i].span[1]));
+      if (served >= core_reset_start && (core_held || served <= core_reset_end + SNAPSHOT_RESUME_NS))
+        foreach (stale[i]) both = merge_span(both, stale[i]);
+      if (served <= ring_reset_end + SNAPSHOT_RESUME_NS) both = merge_span(both, '{1'b1, 16'd0, 16'd0});
+      if (!both.valid) return "no count";
+      return $sformatf("0x%04h to 0x%04h", both.low, both.high);
+    endfunction
+
+    function string hold_text();
+      string text = "";
+      int count = 0;
+      for (int h = 0; h < 256; h++)
+        if (hold[h]) begin
+          count++;
+          if (count <= 4) text = {text, count > 1 ? " " : "", $sformatf("0x%02h", h)};
+        end
+      if (count > 4) text = {text, $sformatf(" and %0d more", count - 4)};
+      return text;
+    endfunction
+
+  endclass
+
 endpackage

@@ -25,6 +25,7 @@ module trc_cfg_cdc (
   output logic        status_atb_configured,
   output logic        status_flush_pending,
   output logic [10:0] status_level,
+  output logic [15:0] status_stalls,
 
   // Core side
   output logic        cfg_enable,
@@ -164,6 +165,35 @@ module trc_cfg_cdc (
   assign cfg_sync_exponent = cfg_sync_q;
   assign core_cfg_valid = core_cfg_valid_q;
 
+  // STALL COUNTER
+  // The count restarts at the edge at which the copy loads ENABLE = 1 over ENABLE = 0, and counts the cycles of a
+  // stall while the copy holds 1. It stops at 0xFFFF. The shadow from the ring domain is read on the data side
+  // only, qualified by the load, and the gate opens on every load.
+  logic        stall_enable_rise;
+  logic        stall_saturated;
+  logic        stall_counted;
+  logic        stall_count_clk;
+  logic [15:0] stall_count_q;
+
+  assign stall_enable_rise = core_load & core_shadow_enable_q & ~cfg_enable_q;
+  assign stall_saturated = &stall_count_q;
+  assign stall_counted = cfg_enable_q & core_stalled & ~stall_saturated;
+
+  trc_clock_gate u_stall_count_gate (
+    .clk         (core_clk),
+    .enable      (core_rst_q | core_load | stall_counted),
+    .test_enable (scan_en),
+    .gated_clk   (stall_count_clk)
+  );
+
+  always_ff @(posedge stall_count_clk) begin
+    if (core_rst_q | stall_enable_rise) begin
+      stall_count_q <= 16'd0;
+    end else begin
+      stall_count_q <= stall_count_q + 16'(stall_counted);
+    end
+  end
+
   // ATB CONFIGURATION LAUNCH
   logic       atb_pending_q;
   logic       atb_request_q;
@@ -262,6 +292,7 @@ module trc_cfg_cdc (
   logic        core_status_stalled_q;
   logic        core_status_configured_q;
   logic [10:0] core_status_level_q;
+  logic [15:0] core_status_stalls_q;
 
   trc_sync u_core_status_acknowledge_sync (
     .clk (core_clk),
@@ -292,6 +323,7 @@ module trc_cfg_cdc (
     core_status_stalled_q <= core_stalled;
     core_status_configured_q <= core_cfg_valid_q;
     core_status_level_q <= core_level;
+    core_status_stalls_q <= stall_count_q;
   end
 
   // CORE STATUS SNAPSHOT
@@ -302,6 +334,7 @@ module trc_cfg_cdc (
   logic        snapshot_stalled_q;
   logic        snapshot_core_configured_q;
   logic [10:0] snapshot_level_q;
+  logic [15:0] snapshot_stalls_q;
 
   trc_sync u_core_status_request_sync (
     .clk (ring_clk),
@@ -333,11 +366,13 @@ module trc_cfg_cdc (
       snapshot_stalled_q <= 1'b0;
       snapshot_core_configured_q <= 1'b0;
       snapshot_level_q <= '0;
+      snapshot_stalls_q <= '0;
     end else begin
       snapshot_enabled_q <= core_status_enabled_q;
       snapshot_stalled_q <= core_status_stalled_q;
       snapshot_core_configured_q <= core_status_configured_q;
       snapshot_level_q <= core_status_level_q;
+      snapshot_stalls_q <= core_status_stalls_q;
     end
   end
 
@@ -345,6 +380,7 @@ module trc_cfg_cdc (
   assign status_stalled = snapshot_stalled_q;
   assign status_core_configured = snapshot_core_configured_q;
   assign status_level = snapshot_level_q;
+  assign status_stalls = snapshot_stalls_q;
 
   // ATB STATUS LAUNCH
   logic atb_status_request_q;

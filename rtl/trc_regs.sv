@@ -4,6 +4,7 @@ module trc_regs (
   input  logic        rst,
   input  logic        scan_en,
   input  logic        write,
+  input  logic        read,
   input  logic [6:0]  address,
   // Bit 7 of the data byte has no register behind it.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -19,7 +20,8 @@ module trc_regs (
   input  logic        status_core_configured,
   input  logic        status_atb_configured,
   input  logic        status_flush_pending,
-  input  logic [10:0] status_level
+  input  logic [10:0] status_level,
+  input  logic [15:0] status_stalls
 );
 
   // REGISTER MAP
@@ -30,6 +32,8 @@ module trc_regs (
   localparam logic [6:0] ADDRESS_STATUS = 7'h08;
   localparam logic [6:0] ADDRESS_LEVEL_LO = 7'h09;
   localparam logic [6:0] ADDRESS_LEVEL_HI = 7'h0A;
+  localparam logic [6:0] ADDRESS_STALLS_LO = 7'h0B;
+  localparam logic [6:0] ADDRESS_STALLS_HI = 7'h0C;
 
   localparam logic [7:0] BLOCK_ID = 8'hC7;
   localparam logic [6:0] ATBID_RESET = 7'h10;
@@ -93,6 +97,29 @@ module trc_regs (
 
   assign config_written = config_written_q;
 
+  // STALLS_HI HOLDING REGISTER
+  // A read of STALLS_LO loads the high byte of the same snapshot, so a read pair gives one value.
+  logic       stalls_low_read;
+  logic       hold_clk;
+  logic [7:0] stalls_hold_q;
+
+  assign stalls_low_read = read & (address == ADDRESS_STALLS_LO);
+
+  trc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (stalls_low_read | rst_q),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (rst_q) begin
+      stalls_hold_q <= 8'd0;
+    end else begin
+      stalls_hold_q <= status_stalls[15:8];
+    end
+  end
+
   // READ MUX
   always_comb begin
     case (address)
@@ -104,6 +131,8 @@ module trc_regs (
                                    status_stalled, status_enabled};
       ADDRESS_LEVEL_LO: read_data = status_level[7:0];
       ADDRESS_LEVEL_HI: read_data = {5'd0, status_level[10:8]};
+      ADDRESS_STALLS_LO: read_data = status_stalls[7:0];
+      ADDRESS_STALLS_HI: read_data = stalls_hold_q;
       default: read_data = 8'd0;
     endcase
   end

@@ -10,6 +10,7 @@ module trc_ring_node (
   output logic       reg_write,
   output logic [6:0] reg_address,
   output logic [7:0] reg_write_data,
+  output logic       reg_read,
   input  logic [7:0] reg_read_data
 );
 
@@ -96,6 +97,7 @@ module trc_ring_node (
 
   // REGISTER ACCESS
   assign reg_write = at_data & serve_q & write_q;
+  assign reg_read = at_data & serve_q & ~write_q;
   assign reg_address = address_q;
   assign reg_write_data = in_data_q;
 

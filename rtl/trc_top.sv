@@ -306,6 +306,7 @@ module trc_top
   logic [6:0]  reg_address;
   logic [7:0]  reg_write_data;
   logic [7:0]  reg_read_data;
+  logic        reg_read;
   logic        ring_cfg_enable;
   logic [6:0]  ring_cfg_atb_id;
   logic [3:0]  ring_cfg_sync_exponent;
@@ -316,6 +317,7 @@ module trc_top
   logic        status_atb_configured;
   logic        status_flush_pending;
   logic [10:0] status_level;
+  logic [15:0] status_stalls;
 
   trc_ring_node u_ring (
     .clk            (ring_clk),
@@ -328,6 +330,7 @@ module trc_top
     .reg_write      (reg_write),
     .reg_address    (reg_address),
     .reg_write_data (reg_write_data),
+    .reg_read       (reg_read),
     .reg_read_data  (reg_read_data)
   );
 
@@ -336,6 +339,7 @@ module trc_top
     .rst                    (ring_rst),
     .scan_en                (scan_en),
     .write                  (reg_write),
+    .read                   (reg_read),
     .address                (reg_address),
     .write_data             (reg_write_data),
     .read_data              (reg_read_data),
@@ -348,7 +352,8 @@ module trc_top
     .status_core_configured (status_core_configured),
     .status_atb_configured  (status_atb_configured),
     .status_flush_pending   (status_flush_pending),
-    .status_level           (status_level)
+    .status_level           (status_level),
+    .status_stalls          (status_stalls)
   );
 
   trc_cfg_cdc u_cfg (
@@ -373,6 +378,7 @@ module trc_top
     .status_atb_configured  (status_atb_configured),
     .status_flush_pending   (status_flush_pending),
     .status_level           (status_level),
+    .status_stalls          (status_stalls),
     .cfg_enable             (cfg_enable),
     .cfg_sync_exponent      (cfg_sync_exponent),
     .core_cfg_valid         (core_cfg_valid),

@@ -35,8 +35,6 @@ step model make model-test
 step unit make unit-test
 step reset-x make xprop
 step function signoff run signoff/trc.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci-function
-step eco1-source make eco1-src
-step eco1-function signoff run signoff/trc_eco1.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci-eco1-function
 step flow make place THREADS="$threads"
 step route make final THREADS="$threads"
 step flow-gate python3 scripts/flow_gate.py
