@@ -9,7 +9,7 @@ BENCH_BUILD ?= build/bench
 BENCH_PERIOD_NS := 0.68966
 
 # RUNS
-BENCH_RUNS := workload waypoints full flush ring core_reset atb_reset ring_reset resets directed flush_release
+BENCH_RUNS := workload waypoints full flush ring core_reset atb_reset ring_reset resets directed flush_release stalls
 BENCH_ARGS_workload := +test=workload +seed=1
 BENCH_ARGS_waypoints := +test=waypoints +seed=2
 BENCH_ARGS_full := +test=full +seed=3
@@ -21,6 +21,7 @@ BENCH_ARGS_ring_reset := +test=ring_reset +seed=8
 BENCH_ARGS_resets := +test=resets +seed=9
 BENCH_ARGS_directed := +test=directed +seed=10
 BENCH_ARGS_flush_release := +test=flush_release +seed=11
+BENCH_ARGS_stalls := +test=stalls +seed=12
 
 # Each run leaves NAME.log and a one-line NAME.result (simulator, run, seconds, verdict). Verilator's own
 # closing lines begin with a dash and are not read.
