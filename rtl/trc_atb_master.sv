@@ -37,6 +37,16 @@ module trc_atb_master
     rst_q <= rst;
   end
 
+  // The checks start after the first reset, because the state before it is unknown. The flag
+  // drives nothing but the checks, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ROW HANDSHAKE
   logic holding_q;
   logic second_beat_q;
@@ -169,7 +179,7 @@ module trc_atb_master
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (checks_armed && !rst_q) begin
       assert (!(row_take && !row_valid));
       assert (!(afready_q && pending_q));
     end

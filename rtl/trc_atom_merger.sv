@@ -38,6 +38,16 @@ module trc_atom_merger
     rst_q <= rst;
   end
 
+  // The checks start after the first reset, because the state before it is unknown. The flag
+  // drives nothing but the checks, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // EVENTS
   // The enable state follows the core copy of ENABLE, and a change joins a record only while the queue has room
   // and the trace buffer is below its stall level, so that repeated flushes cannot overfill a buffer that is not
@@ -153,7 +163,7 @@ module trc_atom_merger
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (checks_armed && !rst_q) begin
       assert (!(enable_join & disable_join));
       assert (tracing | (buffer_level == '0));
     end

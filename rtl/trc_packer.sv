@@ -26,6 +26,16 @@ module trc_packer
     rst_q <= rst;
   end
 
+  // The checks start after the first reset, because the state before it is unknown. The flag
+  // drives nothing but the checks, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // GROUP REGISTER
   // The slot packets are registered once before the FIFO, and their partial sums are taken from these
   // flops, so every group in the FIFO carries its sums.
@@ -493,14 +503,14 @@ module trc_packer
 
   // INVARIANTS
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (checks_armed && !rst_q) begin
       assert (!(string_valid && string_length > 6'(ROW_BYTES)));
     end
   end
 
   for (genvar k = 1; k < SLOTS; k++) begin : g_pad_check
     always_ff @(posedge clk) begin
-      if (!rst_q && head_valid) begin
+      if (checks_armed && !rst_q && head_valid) begin
         assert (!held_packet[k].pad);
         assert (!(held_packet[0].pad && held_packet[k].length != 4'd0));
       end

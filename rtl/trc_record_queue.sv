@@ -58,6 +58,16 @@ module trc_record_queue
     rst_q <= rst;
   end
 
+  // The checks start after the first reset, because the state before it is unknown. The flag
+  // drives nothing but the checks, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // POINTERS AND COUNTS
   // Pointers are one-hot so that the write enables and the read selects need no decoder.
   logic [QUEUE_DEPTH-1:0] tail;
@@ -403,7 +413,7 @@ module trc_record_queue
     assign issue_lane[1][i] = lane_issue[1];
 
     always_ff @(posedge clk) begin
-      if (!rst_q) begin
+      if (checks_armed && !rst_q) begin
         assert (lane_head == head);
       end
     end
@@ -493,7 +503,7 @@ module trc_record_queue
 
   // INVARIANTS
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (checks_armed && !rst_q) begin
       assert (held_next <= 6'(QUEUE_DEPTH));
       assert (!(window_valid[0] && remaining == 4'd0));
     end

@@ -21,6 +21,16 @@ module trc_rlc
     rst_q <= rst;
   end
 
+  // The checks start after the first reset, because the state before it is unknown. The flag
+  // drives nothing but the checks, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // RUN STATE
   // The count and length are rewritten every cycle and only read while a run is open, so they carry no reset.
   logic                 run_open;
@@ -59,7 +69,7 @@ module trc_rlc
   // CHECKS
   // A run stays open only while records are traced, or a flush closes it.
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (checks_armed && !rst_q) begin
       assert (!run_open | record_traced | flush_join);
     end
   end

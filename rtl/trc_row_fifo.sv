@@ -129,15 +129,32 @@ module trc_row_fifo
   assign read_mark = entry[read_pointer[1:0]][ENTRY_BITS-1];
 
   // CHECKS
+  // The checks on each side start after that side's first clear, because the state before it
+  // is unknown. The flags drive nothing but the checks, so synthesis removes them.
+  logic write_checks_armed = 1'b0;
+  logic read_checks_armed = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (!write_clear) begin
+    if (write_clear) begin
+      write_checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge atb_clk) begin
+    if (read_clear) begin
+      read_checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (write_checks_armed && !write_clear) begin
       assert (!(write && (free == '0)));
       assert (free <= 3'(DEPTH));
     end
   end
 
   always_ff @(posedge atb_clk) begin
-    if (!read_clear) begin
+    if (read_checks_armed && !read_clear) begin
       assert (!(read && !read_valid));
     end
   end

@@ -28,6 +28,16 @@ module trc_trace_buffer
     rst_q <= rst;
   end
 
+  // The checks start after the first reset, because the state before it is unknown. The flag
+  // drives nothing but the checks, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ROW REGISTER
   logic                   row_clk;
   logic                   row_valid_q;
@@ -302,7 +312,7 @@ module trc_trace_buffer
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (checks_armed && !rst_q) begin
       assert (!(write_commit_q && (level_q >= LEVEL_WIDTH'(BUFFER_ROWS))));
       assert (!(mark_set && mark_valid_q));
       assert (!(read_go && (level_q == '0)));
