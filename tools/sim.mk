@@ -62,6 +62,23 @@ bench-verilator: $(addprefix bench-verilator-,$(BENCH_RUNS))
 bench-verilator-%: $(BENCH_VERILATOR)
 	@$(call bench_result,$(BENCH_VERILATOR) $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD_NS),$(BENCH_BUILD)/verilator/$*,verilator)
 
+# RANDOM START
+# Every run again from random register and memory values, three draws each, so that no check
+# fires before reset has acted. Verilator's own closing lines begin with a dash and are not read.
+BENCH_START_SEEDS := 1 2 3
+
+.PHONY: bench-random-start
+bench-random-start: $(BENCH_VERILATOR)
+	@mkdir -p $(BENCH_BUILD)/random_start
+	@printf '%s\n' $(foreach run,$(BENCH_RUNS),$(foreach draw,$(BENCH_START_SEEDS),"$(run) $(draw) $(BENCH_ARGS_$(run))")) | \
+	  xargs -P $(THREADS) -L 1 sh -c 'log=$(BENCH_BUILD)/random_start/$$0.$$1.log; draw=$$1; shift; \
+	    $(BENCH_VERILATOR) "$$@" +period_ns=$(BENCH_PERIOD_NS) +verilator+rand+reset+2 +verilator+seed+$$draw > $$log 2>&1; \
+	    if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "PASS $$log"; \
+	    else echo "FAIL $$log: $$(grep -m 1 -E "Error|BENCH FAIL" $$log)"; fi' > $(BENCH_BUILD)/random_start/results.txt
+	@sort $(BENCH_BUILD)/random_start/results.txt | grep FAIL || true
+	@echo "random start: $$(grep -c ^PASS $(BENCH_BUILD)/random_start/results.txt) passed, $$(grep -c ^FAIL $(BENCH_BUILD)/random_start/results.txt) failed"
+	@test "$$(grep -c ^PASS $(BENCH_BUILD)/random_start/results.txt)" = "$(words $(BENCH_RUNS) $(BENCH_RUNS) $(BENCH_RUNS))"
+
 # POPPY
 # Poppy compiles and runs in one call, and keeps its compiled work in the cache folder between runs.
 bench-poppy: $(addprefix bench-poppy-,$(BENCH_RUNS))
