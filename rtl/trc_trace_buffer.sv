@@ -276,6 +276,7 @@ module trc_trace_buffer
     for (genvar b = 0; b < BUFFER_BANKS; b++) begin : g_bank
       trc_sram u_ram (
         .clk          (clk),
+        .scan_en      (scan_en),
         .chip_enable  (write_select_q[b] || read_select_q[b]),
         .write_enable (write_select_q[b]),
         .address      (write_select_q[b] ? write_address_q : read_address_q),
