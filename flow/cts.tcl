@@ -11,12 +11,23 @@ set dbu [$block getDbUnitsPerMicron]
 set report_dir $build/cts/reports
 file mkdir $report_dir
 
-# SRAM CLOCK PINS
+# SRAM CLOCK GATES
 # The tree builder puts every macro on a tree of its own, which clocks them far ahead of the
-# registers. The SRAM clock pins are taken off core_clk here and hung on the register tree
+# registers. Each SRAM's clock gate is taken off core_clk here and hung on the register tree
 # once it is built.
 set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-foreach inst $srams { [$inst findITerm clk] disconnect }
+set sram_gates {}
+foreach inst $srams {
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "SRAM [$inst getName] has no clock gate on its clock pin"
+  }
+  [$gate findITerm CLK] disconnect
+  dict set sram_gates $inst $gate
+}
 
 # TREES
 # Clock wires are estimated on M5, where the trunks run; the platform's figure is for M2.
@@ -301,14 +312,15 @@ proc tune_gate_feeds {clock} {
 tune_gate_feeds core_clk
 tune_leaf_feeds core_clk
 
-# SRAM CLOCK BUFFERS
-# Each SRAM gets a buffer of its own beside its clock pin, since the pin weighs as much as a
-# whole leaf cluster. The buffer is fed from the core_clk tree net whose arrival plus the
-# buffer's delay lands closest to the register leaves less the planned lead. The lead buys
-# hold at the SRAM inputs and may not exceed 25 ps at SS. The target is only 2 ps, because
-# on the routed block the leads spread about 10 ps either way and the evened-out trees put
-# the register mean later still. The first feed rests on a guessed
-# buffer delay of 30 ps, and each later choice on the delay measured.
+# SRAM CLOCK BRANCHES
+# Each SRAM's clock gate drives a buffer of its own beside the clock pin, since the pin weighs
+# as much as a whole leaf cluster and the gate is a small cell. Gate and buffer are placed at
+# the pin, and the gate is fed from the core_clk tree net whose arrival plus the branch's delay
+# lands closest to the register leaves less the planned lead. The lead buys hold at the SRAM
+# inputs and may not exceed 25 ps at SS. The target is only 2 ps, because on the routed block
+# the leads spread about 10 ps either way and the evened-out trees put the register mean later
+# still. The first feed rests on a guessed branch delay of 55 ps, and each later choice on the
+# delay measured.
 set sram_lead 2.0
 set sram_reach 60.0
 
@@ -338,20 +350,27 @@ proc feeds {inst delay} {
 }
 
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set sram_buffers {}
+set sram_branches {}
 set index 0
 foreach inst $srams {
+  set gate [dict get $sram_gates $inst]
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
+  set gated [$pin getNet]
+  $gated setSigType CLOCK
+  $pin disconnect
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  [$buffer findITerm A] connect [lindex [feeds $inst 30.0] 0]
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $net
   $pin connect $net
+  [$gate findITerm CLK] connect [lindex [feeds $inst 55.0] 0]
   $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
-  lappend sram_buffers $inst $buffer
+  $gate setLocation [expr {round($pin_x)}] [expr {round($pin_y + 1.0 * $dbu)}]
+  $gate setPlacementStatus PLACED
+  lappend sram_branches $inst $gate $buffer
   incr index
 }
 detailed_placement
@@ -360,9 +379,10 @@ estimate_parasitics -placement
 # The four best feeds by estimate are tried in turn, and the one whose measured lead comes
 # nearest the plan is kept.
 proc tune_sram_feeds {} {
-  foreach {inst buffer} $::sram_buffers {
+  foreach {inst gate buffer} $::sram_branches {
+    unset_dont_touch [$gate getName]
     unset_dont_touch [$buffer getName]
-    set input [$buffer findITerm A]
+    set input [$gate findITerm CLK]
     set feed [$input getNet]
     set driver [lindex [lmap iterm [$feed getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
     set delay [expr {[arrival [$inst getName]/clk] - [arrival [$driver getName]/Y]}]
@@ -380,6 +400,7 @@ proc tune_sram_feeds {} {
     }
     $input disconnect
     $input connect $best
+    set_dont_touch [$gate getName]
     set_dont_touch [$buffer getName]
   }
   estimate_parasitics -placement

@@ -161,7 +161,8 @@ make_region central $central [expr {$width / 2 - $side}] [expr {$height - $band 
 set atb_cells [insts_matching {^u_(fifo|atb|atb_rst_sync|\w+_rst_atb_sync)[./]}]
 make_region atb $atb_cells $gap_west 0 $gap_east [fitted_height $atb_cells [expr {$gap_east - $gap_west}]]
 
-# Row-bus repeater registers sit above their own column group.
+# Row-bus repeater registers sit above their own column group. The SRAM clock gates stay out
+# of the regions, because the clock tree step places each beside its SRAM's clock pin.
 for {set column 0} {$column < 4} {incr column} {
   set macros [lmap inst $srams { expr {[regexp "g_col\\\\?\\\[$column\\\\?\\\]" [$inst getName]] ? $inst : [continue]} }]
   set x1 $width
@@ -172,6 +173,7 @@ for {set column 0} {$column < 4} {incr column} {
     set x2 [expr {max($x2, double([$box xMax]) / $dbu)}]
   }
   set repeaters [insts_matching "^u_buffer\[./\]g_col\\\\?\\\[$column\\\\?\\\]"]
+  set repeaters [lmap inst $repeaters { expr {[string match *u_ram?u_gate* [$inst getName]] ? [continue] : $inst} }]
   make_region column_$column $repeaters $x1 [expr {$sram_top + 1}] $x2 \
     [expr {$sram_top + 1 + [fitted_height $repeaters [expr {$x2 - $x1}]]}]
 }
