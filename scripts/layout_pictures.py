@@ -412,6 +412,17 @@ def picture_units(args):
     labels = picture.style(fill=0x202020)
     draw_srams(picture, labels, frame, size)
     entries = [(layers[key], f'{label} ({counts[key]:,})') for key, label, _ in UNITS]
+
+    # SRAM clock gates, ringed so that a single cell shows at the picture's scale
+    gates = [box for name, (master, box) in design.cells.items()
+             if master.startswith('ICG') and re.search(r'u_ram\W+u_gate', name)]
+    if gates:
+        marker = picture.style(frame=0xd00000, width=3, hollow=True)
+        ring = picture.um(2.0)
+        for box in gates:
+            picture.box(marker, box.enlarged(ring, ring))
+        entries.append((marker, f'SRAM clock gate ({len(gates)})'))
+        print(f'PICTURE SRAM clock gates: {len(gates)}')
     picture.legend(labels, entries, die.left, die.bottom - size * 1.2, size, bar=50)
     picture.save(args.png, args.width)
     for key, label, _ in UNITS:
