@@ -15,7 +15,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 export NETLIST := $(BUILD)/synth/trc_top.v
 
 .PHONY: all help synth floorplan place cts route eco final gds views views-commit views-check rules picture checks signoff ci \
-  clean-flow FORCE
+  clean-flow sram-gates views-compare power-breakdown power-idle FORCE
 all: place
 
 help:
@@ -26,7 +26,10 @@ help:
 	@echo '  views-commit      copy the rebuilt views into views/'
 	@echo '  views-check       timing models, abstract pins and both cluster checks against the routed block'
 	@echo '  abutment-check edge-access-check cluster-rules   cluster checks on the committed abstract'
-	@echo '  rules picture checks   rules report, pictures, floorplan and density checks'
+	@echo '  rules picture checks   rules report, pictures, floorplan, density and SRAM gate checks'
+	@echo '  sram-gates views-compare   SRAM gates of the final layout, abstract against release 1.1'
+	@echo '  sram-activity bench-random-start   SRAM accesses and clock edges, bench runs from random starts'
+	@echo '  power-breakdown power-idle   power by unit and clock of a sign-off run, power with tracing off'
 	@echo '  xprop scan-sim vt ir-sources ir-sources-check   own checks (tools/checks.mk)'
 	@echo '  bench model-test unit-test   simulations, one target for each simulator in tools/sim.mk'
 	@echo '  equiv-final       equivalence of the final netlist with the RTL (tools/equiv.mk)'
@@ -358,6 +361,35 @@ picture: $(BUILD)/place/trc_top.png $(PICTURES)
 checks: $(BUILD)/place/trc_top.odb
 	python3 scripts/density.py $(BUILD)/place/trc_top.def --limit 60
 	python3 scripts/floorplan_check.py $(BUILD)/place/trc_top.def
+	python3 scripts/sram_gate_check.py $(BUILD)/place/trc_top.def
+
+# Each SRAM's clock through its own gate, on the chip enable and scan_en, in the final layout
+sram-gates: $(BUILD)/final/trc_top.odb
+	python3 scripts/sram_gate_check.py $(BUILD)/final/trc_top.def
+
+# The abstract against release 1.1's, read from its commit: pins, outline and reserved tracks kept
+RELEASE_1_1 := 27a8560
+views-compare: $(BUILD)/views/reserved.rpt scripts/lef_compare.py
+	git show $(RELEASE_1_1):views/eco1/trc_top.lef > $(BUILD)/views/release_1_1.lef
+	python3 scripts/lef_compare.py $(BUILD)/views/committed/trc_top.lef $(BUILD)/views/release_1_1.lef
+
+# POWER
+# The breakdown by group, unit and clock of a sign-off run's power check (POWER_RUN names its
+# folder), and the power with tracing off: the workload run's window from the end of reset to
+# the ENABLE write, which make sram-activity prints (build/power/workload_times.txt).
+POWER_RUN ?= $(BUILD)/signoff/trc
+
+power-breakdown: scripts/power_clocks.tcl scripts/power_breakdown.py
+	@mkdir -p $(POWER_RUN)/breakdown
+	POWER_DB=$(POWER_RUN)/layout/final.odb POWER_SDC=$(POWER_RUN)/power/mode.sdc POWER_TABLE=$(POWER_RUN)/breakdown/clocks.tsv \
+	  $(PNR) scripts/power_clocks.tcl > $(POWER_RUN)/breakdown/clocks.log 2>&1 || (tail -20 $(POWER_RUN)/breakdown/clocks.log; exit 1)
+	python3 scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/breakdown/clocks.tsv \
+	  --report $(POWER_RUN)/report.json > $(POWER_RUN)/breakdown/breakdown.rst
+	@cat $(POWER_RUN)/breakdown/breakdown.rst
+
+power-idle: final gds
+	signoff run signoff/trc_idle.toml --only power -j $(THREADS) --out $(BUILD)/signoff/trc_idle
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/trc_idle
 
 # SIGN-OFF
 # Rebuilds the block to GDS and the views with its skew and rules reports, runs the project's
@@ -365,8 +397,8 @@ checks: $(BUILD)/place/trc_top.odb
 # sign-off's verdict is its last line.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final gds views views-check checks
-	$(MAKE) xprop scan-sim vt ir-sources-check
+signoff: final gds views views-check views-compare checks sram-gates
+	$(MAKE) xprop scan-sim vt ir-sources-check sram-activity bench-random-start
 	signoff run signoff/trc.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trc
 
 # CONTINUOUS INTEGRATION

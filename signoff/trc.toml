@@ -133,6 +133,13 @@ scheme = "synchroniser"
 from = ["u_atb.u_sync_cdc.toggle_q", "u_atb.u_sync_cdc.seen_q"]
 reason = "atb_syncreq pulses merged into one toggle, held until the core side returns it"
 
+# POWER
+# Release 2.0's target on the workload run at TT, the 60 mW that sign-off adds for the SRAMs
+# included, derived in the plan's section Power.
+[[goal]]
+figure = "power_mw"
+max = 120.0
+
 # HAND-OFF VIEWS
 # The committed abstract and timing models equal those that make views builds from the routed
 # block; make views-commit copies the rebuilt ones into views/.
