@@ -79,6 +79,33 @@ bench-random-start: $(BENCH_VERILATOR)
 	@echo "random start: $$(grep -c ^PASS $(BENCH_BUILD)/random_start/results.txt) passed, $$(grep -c ^FAIL $(BENCH_BUILD)/random_start/results.txt) failed"
 	@test "$$(grep -c ^PASS $(BENCH_BUILD)/random_start/results.txt)" = "$(words $(BENCH_RUNS) $(BENCH_RUNS) $(BENCH_RUNS))"
 
+# SRAM ACCESSES
+# Every run with a count of each SRAM's accesses and clock edges beside the design. An edge
+# without an access, or columns of a bank that disagree, fail the run's check. The workload
+# run's counts and the times at which ENABLE reaches each domain go to build/power.
+POWER_BUILD ?= build/power
+POWER_BINDS := tests/power/trc_sram_activity.sv tests/power/trc_enable_times.sv
+POWER_VERILATOR := $(POWER_BUILD)/sim/$(BENCH_TOP)
+
+$(POWER_VERILATOR): $(BENCH_SOURCES) $(POWER_BINDS)
+	mkdir -p $(POWER_BUILD)/sim
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 0 \
+	  --top-module $(BENCH_TOP) -Mdir $(POWER_BUILD)/sim -o $(BENCH_TOP) \
+	  $(BENCH_RTL) $(BENCH_CELLS) -f $(BENCH_LIST) $(POWER_BINDS) > $(POWER_BUILD)/sim/build.log 2>&1 \
+	  || (tail -20 $(POWER_BUILD)/sim/build.log; exit 1)
+
+.PHONY: sram-activity
+sram-activity: $(POWER_VERILATOR) scripts/sram_clock_gating.py
+	@printf '%s\n' $(foreach run,$(BENCH_RUNS),"$(run) $(BENCH_ARGS_$(run))") | \
+	  xargs -P $(THREADS) -L 1 sh -c 'log=$(POWER_BUILD)/$$0.log; shift 0; \
+	    $(POWER_VERILATOR) "$$@" +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log && python3 scripts/sram_clock_gating.py $$log > $$log.rst; \
+	    then echo "PASS $$0: $$(tail -n 1 $$log.rst)"; else echo "FAIL $$0: $$(grep -h -m 3 -E "FAIL|Error" $$log $$log.rst)"; fi' \
+	  > $(POWER_BUILD)/results.txt
+	@sort $(POWER_BUILD)/results.txt
+	@grep ^TIME $(POWER_BUILD)/workload.log > $(POWER_BUILD)/workload_times.txt
+	@test "$$(grep -c ^PASS $(POWER_BUILD)/results.txt)" = "$(words $(BENCH_RUNS))"
+
 # POPPY
 # Poppy compiles and runs in one call, and keeps its compiled work in the cache folder between runs.
 bench-poppy: $(addprefix bench-poppy-,$(BENCH_RUNS))
