@@ -34,10 +34,13 @@ mkdir -p build
 step model make model-test
 step unit make unit-test
 step reset-x make xprop
+step random-start make bench-random-start THREADS="$threads"
+step sram-activity make sram-activity THREADS="$threads"
 step function signoff run signoff/trc.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci-function
 step flow make place THREADS="$threads"
 step route make final THREADS="$threads"
 step flow-gate python3 scripts/flow_gate.py
+step sram-gates make sram-gates
 step equivalence make equiv-final THREADS="$threads"
 step early signoff run signoff/trc.toml --early build/place/trc_top.def -j "$threads" --out build/signoff/ci-early
 step floorplan make checks
