@@ -375,14 +375,14 @@ views-compare: $(BUILD)/views/reserved.rpt scripts/lef_compare.py
 
 # POWER
 # The breakdown by group, unit and clock of a sign-off run's power check (POWER_RUN names its
-# folder), and the power with tracing off: the workload run's window from the end of reset to
+# folder), read from sign-off's own database by OpenROAD, and the power with tracing off: the workload run's window from the end of reset to
 # the ENABLE write, which make sram-activity prints (build/power/workload_times.txt).
 POWER_RUN ?= $(BUILD)/signoff/trc
 
 power-breakdown: scripts/power_clocks.tcl scripts/power_breakdown.py
 	@mkdir -p $(POWER_RUN)/breakdown
 	POWER_DB=$(POWER_RUN)/layout/final.odb POWER_SDC=$(POWER_RUN)/power/mode.sdc POWER_TABLE=$(POWER_RUN)/breakdown/clocks.tsv \
-	  $(PNR) scripts/power_clocks.tcl > $(POWER_RUN)/breakdown/clocks.log 2>&1 || (tail -20 $(POWER_RUN)/breakdown/clocks.log; exit 1)
+	  openroad -no_splash -threads 4 -exit scripts/power_clocks.tcl > $(POWER_RUN)/breakdown/clocks.log 2>&1 || (tail -20 $(POWER_RUN)/breakdown/clocks.log; exit 1)
 	python3 scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/breakdown/clocks.tsv \
 	  --report $(POWER_RUN)/report.json > $(POWER_RUN)/breakdown/breakdown.rst
 	@cat $(POWER_RUN)/breakdown/breakdown.rst
