@@ -114,7 +114,8 @@ reason = "ATB copy shadow, held from launch to acknowledge and loaded through u_
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.core_status_enabled_q", "u_cfg.core_status_stalled_q", "u_cfg.core_status_configured_q", "u_cfg.core_status_level_q"]
+from = ["u_cfg.core_status_enabled_q", "u_cfg.core_status_stalled_q", "u_cfg.core_status_configured_q", "u_cfg.core_status_level_q",
+  "u_cfg.core_status_stalls_q"]
 reason = "core status word, held from launch to acknowledge and loaded through u_core_snapshot_gate once u_cfg.u_core_status_request_sync shows the request"
 
 [[crossing]]
