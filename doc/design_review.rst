@@ -433,3 +433,77 @@ high read alone, a short frame, a frame for another node, a write), saturation a
 taken from the copy's load (a reload of 1 over 1, the copy after a ring reset, a core reset with ENABLE at 1), the
 chain count of 1,180 with the two lockup latches, no synchronizer first stage at a new chain end, and the new sinks'
 arrival inside the core_clk window at the slow corner.
+
+Release 2.0
+===========
+
+The SRAM clock gates and the power plan of release 2.0 (plan, sections Clock tree and Power) were reviewed before
+the first power measurement of the new layout, by a reviewer who had no part in them and worked from the
+requirements, the plan, the interface specification, the trace buffer's RTL, the clock tree script and the
+constraints. The reviewer ran no tool. Each fix below is in the plan, a check or the configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A gate held open changes only power. The chip enable stuck at 1 gives reads that nothing loads, every bench
+       run passes, and sign-off's mutant check replaces such a mutant as proved to change no output. One macro's
+       gate open costs 3.45 mW, which the 120 mW goal does not see, so no check below the whole sign-off run would
+       notice the loss of release 2.0's only feature.
+     - serious
+     - ``make sram-activity`` counts each macro's accesses and clock edges beside every bench run, and fails on an
+       edge without an access, on a macro read more often than written, and on columns of a bank that disagree.
+       ``scripts/sram_gate_check.py`` traces each SRAM clock pin to its own gate on the chip enable and
+       ``scan_en`` in the placed and final layouts. A gate enable tied to 1 and one chip enable stuck at 1, built by
+       hand, fail all 12 runs. Both checks are in CI.
+     - CI steps ``sram-activity``, ``floorplan`` and ``sram-gates``
+   * - G2
+     - The plan's enable budget took 55 ps for gate and buffer and 30 ps for the gate's setup, and left out clock
+       OCV. The kit gives about 76 ps for the branch and 55 to 71 ps of setup at SS, which leaves about 375 ps, not
+       460.
+     - minor
+     - The plan's figures are corrected. The path is still not critical.
+     - the routed block's setup at SS (run R16)
+   * - G3
+     - The clock tree step seeds each gate's feed with a 55 ps branch and aims at a register mean taken before the
+       last repair, and it checks no lead, so a gate fed far from the target could push the lead or the skew over
+       their limits.
+     - minor
+     - No change to the step. The skew script already stops the flow on an SRAM lead over 25 ps at SS or a skew over
+       60 ps, and the routed leads are -2.4 to +16.5 ps at SS.
+     - skew report of ``make final`` (run R16)
+   * - G4
+     - The plan bounded the SRAM accesses by the steady drain rate, while the run is a 17.66 us window into which the
+       buffer can absorb more, and it charged 0.3 mW for gates and buffers that were already there.
+     - minor
+     - The plan now takes the access counts of the workload run itself (785 writes and 785 reads a macro, 6.13% of
+       cycles) and the measured power.
+     - ``make sram-activity`` (run PA3), sign-off power (run SO10)
+   * - G5
+     - The plan named no window for the power figure and said nothing of the power with tracing off.
+     - minor
+     - The plan states the run and window, and ``signoff/trc_idle.toml`` measures tracing off (100 to 572 ns of the
+       workload run). Gating the front end while tracing is off is listed as a candidate that release 2.0 does not
+       take.
+     - runs PA2 and IDLE2
+   * - G6
+     - Both modes hold ``scan_en`` by case analysis, so no mode times its transition, and the SRAM gates' test
+       enables, fed about 78 ps early, are its tightest endpoints.
+     - minor
+     - None in release 2.0. The transition of ``scan_en`` has no timed mode in releases 1.0 and 1.1 either, and it
+       stays listed as open in the README.
+     - not covered
+
+The reviewer also worked, and found holding: the enable launched from the select registers passes the latch to the
+edge at which the macro samples the same ``ce_in``, with at least 330 ps of slack on a late leaf; the gate adds
+margin to the SRAM hold at FF, because it speeds up more than the tree; the latch needs no reset, a write after
+reset or a long idle is neither lost nor repeated, and writes from random values before reset land in rows that are
+never read; a flush, an ATB reset or a core reset with a read in flight leaves the bank mux aligned with the read
+that opened the gate; the gate carries nothing from shift into capture; the other mutants of the enable (stuck at 0,
+inverted, the address mux) lose rows, which the bench sees; and the power arithmetic of the plan.

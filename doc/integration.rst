@@ -12,6 +12,10 @@ the cluster's register ring. The cluster places one instance in the strip betwee
 all, and every instance is the same hardened block (level ``trc``, cell ``trc_top``) with no strap. These notes give
 what the cluster owner needs to drop the block in. The port behaviour is specified in the interface specification.
 
+These notes describe release 2.0 (run R16, sign-off run SO10). Its abstract, pins and reserved tracks are those of
+releases 1.0 and 1.1, so the pin and abstract figures of run R15 below still hold. What changed for the cluster is
+listed in section Release 2.0.
+
 
 Placement
 =========
@@ -158,8 +162,9 @@ Block, from both ends of every M9 strap to its cells     1%      7 mV
 =======================================================  ======  ===============
 
 The block's power at TT with the sustained workload of the testbench (``+test=workload +seed=1``, all three clocks at
-their functional periods) is 184.01 mW per copy, 140.67 mW of it in the SRAMs (sign-off run SO9 on R15). Its static
-IR drop was 0.95% on VDD and 0.81% on VSS in the same run, fed from both ends of every M9 strap. That figure is an upper bound on the
+their functional periods) is 108.74 mW per copy, 67.49 mW of it in the SRAMs (sign-off run SO10 on R16), and
+77.68 mW with tracing off (run IDLE2). Its static IR drop was 0.51% on VDD and 0.53% on VSS in SO10, fed from both
+ends of every M9 strap. That figure is an upper bound on the
 specification's case, because sign-off counts each SRAM at its Liberty power plus 3 mW where the specification
 takes 3 mW per active SRAM.
 
@@ -183,20 +188,20 @@ Clock insertion delay
 =====================
 
 The cluster balances each clock against the block's insertion delay, from the clock pin to the register and SRAM
-clock pins (run R15, skew script, extracted wires).
+clock pins (run R16, skew script, extracted wires).
 
 =========  ==========  ============  ============  ============
 Corner     Clock       Min (ps)      Mean (ps)     Max (ps)
 =========  ==========  ============  ============  ============
-SS         core_clk    331.9         354.2         388.1
-SS         atb_clk     276.9         282.1         285.9
-SS         ring_clk    387.9         398.6         403.7
-TT         core_clk    246.9         263.7         291.7
-TT         atb_clk     201.6         207.9         212.4
-TT         ring_clk    295.3         300.9         307.1
-FF         core_clk    198.4         212.6         238.6
-FF         atb_clk     158.8         166.3         171.1
-FF         ring_clk    242.5         245.3         251.9
+SS         core_clk    318.3         336.9         366.6
+SS         atb_clk     272.3         279.7         286.9
+SS         ring_clk    387.8         402.9         405.0
+TT         core_clk    234.7         250.8         272.9
+TT         atb_clk     199.3         206.9         212.5
+TT         ring_clk    289.7         301.6         303.4
+FF         core_clk    185.6         202.5         222.0
+FF         atb_clk     157.4         166.1         171.1
+FF         ring_clk    233.9         244.0         245.7
 =========  ==========  ============  ============  ============
 
 
@@ -261,8 +266,8 @@ synchronizes each of them itself. Each reset alone has one outcome, whatever tra
 Scan
 ====
 
-The block has 16 scan chains of 1,176 or 1,177 flops, with 2 lockup latches where chains cross clock domains
-(run R15). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 100 MHz with all three clock pins
+The block has 16 scan chains of 1,180 flops, none inverting, with 2 lockup latches where chains cross clock domains
+(run R16; 1,176 or 1,177 in release 1.0). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 100 MHz with all three clock pins
 driven in phase and ``scan_en`` at 1.
 
 
@@ -287,7 +292,7 @@ The frame format and the register map are in the interface specification.
 Hand-off views
 ==============
 
-``make views`` builds the views below into ``build/views`` from the routed block of run R15. Each timing
+``make views`` builds the views below into ``build/views`` from the routed block (run R16 for release 2.0). Each timing
 model comes from a session with one mode and one corner loaded. The abstract and the five timing models are
 also committed in ``views/``, each headed by the make target and script that wrote it. ``make views-commit``
 copies rebuilt ones there, and sign-off's rebuilt check fails while a committed view differs from the rebuilt
@@ -411,7 +416,7 @@ Release 1.1
 Release 1.1 adds the stall counter of revision 1.1 as an ECO on release 1.0's routed block (run E14). Placed
 copies of release 1.0 take release 1.1 with no change. The ECO's abstract keeps every pin, the outline and every
 reserved track of release 1.0 (``make eco1-views-check``, which also runs every check of the hand-off views
-section on the ECO's layout), and its views are committed in ``views/eco1/``.
+section on the ECO's layout), and its views are committed in ``views/eco1/`` at its commit, 27a8560.
 
 What changes for the cluster:
 
@@ -419,7 +424,7 @@ What changes for the cluster:
   and the counter's rules are in the interface specification (Stall counter).
 - The scan chains are 16 of 1,180 flops each (1,176 and 1,177 before), and none inverts, where chains 0 to 7
   inverted in release 1.0. A test program that loads the chains must take the new lengths and polarities.
-- The timing models are those of the ECO's layout, in ``views/eco1/``. Against release 1.0's routed block, at SS
+- The timing models are those of the ECO's layout, in ``views/eco1/`` at 27a8560. Against release 1.0's routed block, at SS
   in the functional mode, the ``retire_stall`` output has 20.6 ps less setup slack (74.3 ps against 94.9 ps),
   because the stall flop now also drives the counter, and ``ring_out_valid`` 15.4 ps less of its 3.6 ns. The
   scan outputs move by up to 51 ps with the chain ends (3.25 ns of slack at least), and every other port by
@@ -431,3 +436,37 @@ What changes for the cluster:
 What does not change: the ports, pin shapes and pin order, the outline and the reserved tracks, the placement
 rule and the keep-out in the gap between copies, the IR feed points, the SDC, and the clock insertion delay at
 every corner (331.9 to 388.1 ps on core_clk at SS, skew 56.1 ps, the same as release 1.0).
+
+
+Release 2.0
+===========
+
+Release 2.0 implements the same revision 1.1 of the interface specification as release 1.1, laid out anew with
+each SRAM clocked through its own clock gate (runs R16 and SO10). Placed copies of release 1.1 take release 2.0 with
+no change to the cluster's floorplan. The abstract is the same file as release 1.0's, and ``make views-compare``
+finds every pin, the outline and every reserved track of release 1.1's abstract kept. The abutment, edge access and
+rules checks pass on it again.
+
+What changes for the cluster:
+
+- Power per copy at TT on the workload falls from 184.04 mW to 108.74 mW, and with tracing off (ENABLE at 0, all
+  clocks running) from 156.75 mW to 77.68 mW. Both include sign-off's 60 mW for the SRAMs. For 96 copies the
+  workload figure is 10.4 W, against 17.7 W.
+- The static IR drop falls from 0.95% and 0.81% to 0.51% on VDD and 0.53% on VSS (SO10), still an upper bound,
+  with the same feed points.
+- The clock insertion delay is that of a new tree. On core_clk at SS the mean is 336.9 ps against 354.2 ps, and the
+  range 318.3 to 366.6 ps against 331.9 to 388.1 ps (skew 48.3 ps against 56.1 ps). atb_clk's mean moves from
+  282.1 to 279.7 ps and ring_clk's from 398.6 to 402.9 ps (table in Clock insertion delay).
+- The timing models are rebuilt from R16 and committed in ``views/``. Against release 1.1's routed block, most
+  ports move by a few ps. The largest moves are on scan ports, whose chain ends moved with the new placement (for
+  example ``scan_in[13]`` setup in the functional mode at SS, 3.67 ns to 3.45 ns of slack, and ``scan_out[11]``
+  hold in shift at SS, 520 ps to 250 ps), and on ``core_rst_n`` setup in the functional mode at SS, 240 ps to 70 ps
+  of slack. The least slack at any port is 19.9 ps (functional, SS) and 5.5 ps (functional, FF), against the
+  block's own timing (``make views-check``).
+- The scan chains keep 1,180 flops each and none inverts. Their order follows the new placement, so a test
+  program takes the chain table of release 2.0.
+- In scan shift the SRAMs are clocked on every edge, as before. In functional mode a macro is clocked only when it
+  is written or read, which the interface specification now states (Trace buffer and row order).
+
+What does not change: the ports, pin shapes and pin order, the outline and the reserved tracks, the placement
+rule and the keep-out in the gap between copies, the IR feed points and the SDC.

@@ -17,7 +17,8 @@ ATB side is in reset. Its only back-pressure is ``retire_stall``.
 
 This is revision 1.1 of the specification. It adds the stall counter (STALLS_LO and STALLS_HI) and nothing else.
 Every item that is new in it is marked (revision 1.1). Release 1.0 of the block implements revision 1.0, which is
-this text without those items.
+this text without those items. Releases 1.1 and 2.0 implement revision 1.1. Release 2.0 changes the
+implementation only, to lower the power, and nothing that is seen at the ports or registers.
 
 
 Clocks
@@ -452,6 +453,10 @@ order in which they were written. LEVEL_LO and LEVEL_HI report the number of row
 A write and a read of different banks proceed in the same cycle. A read is issued only while the row FIFO's free
 entries exceed the reads in flight. The row FIFO holds 4 rows, each with its flush mark, and carries them to the
 ATB clock.
+
+Each SRAM is clocked only in the cycles in which it is written or read, and it keeps its contents between accesses.
+In scan shift every SRAM is clocked on every edge with the chip enable and address that the scan chains hold at
+that moment, so the trace buffer's contents are not kept across a scan load.
 
 
 ATB master

@@ -425,6 +425,11 @@ Clock gates are instantiated through ``trc_clock_gate`` for every register group
 entries, slot and group registers, the staging window, FIFO entries, configuration registers), with ``scan_en`` on
 the test enable.
 
+Each SRAM also has a clock gate of its own inside ``trc_sram``, enabled by the macro's chip enable (release 2.0).
+The macro therefore sees a clock edge in exactly the cycles in which it is written or read (see Power). The gate
+and a ``BUFx12f`` after it sit beside the macro's clock pin, and the gate is fed from the register tree like the
+SRAM buffer of releases 1.0 and 1.1. The SRAM clock pins still count in the 60 ps of skew and the 25 ps lead.
+
 SRAM hold and clock lead
 ------------------------
 
@@ -460,6 +465,83 @@ latest sinks is swapped from LVT to SLVT, and one above the earliest to RVT, whi
 script measured 49.7 ps of skew at SS (38.1 ps at TT, 34.9 ps at FF) and an SRAM lead of -11.3 to +22.4 ps at SS
 on the routed blocks of runs R11d and R11e.
 
+
+Power
+=====
+
+Sign-off measures the block's power on the routed block at TT, on the bench's workload run (``+test=workload
++seed=1``, 17.66 us) with all three clocks at their functional periods, and the same run gives the activity for
+the IR check. Sign-off adds 3 mW to every SRAM, the IR budget's assumption of every macro active, so 60 mW of every
+figure below is that fixed allowance and not a measurement. The breakdown by group, unit and clock is in the run
+record Power.
+
+Release 1.1 (run ESO1) took 184.04 mW. The macros took 140.67 mW of it, which is the 60 mW allowance and 80.67 mW
+from the SRAM's Liberty view. That view charges 1.345 pJ on every clock edge, rising and falling, whether the macro
+is enabled or not, so 20 macros on the free-running core clock take 20 x 2 x 1.345 pJ x 1.45 GHz = 78.0 mW. The
+instance report gives 3.902 mW of internal power for each macro, 78.04 mW in all, which is that figure. The rest of
+the block (clock network, registers and logic) took 43.37 mW.
+
+SRAM clock gates
+----------------
+
+A macro is accessed only for a row write or a row read, four macros at a time. The ATB side drains at most 8.83
+bytes per core cycle (see Drain rate), so in steady state at most 0.276 rows are written and 0.276 read in a core
+cycle, which enables 2.2 of the 20 macros in an average cycle, or 11%. The workload run itself is lighter. Each
+macro is written in 785 and read in 785 of its 25,597 core cycles (6.13%, 0.98 trace bytes per cycle), and
+clocked only in those cycles the macros' clock power falls from 78.0 mW to 4.8 mW.
+
+Each macro gets its own gate, enabled by its chip enable (``write_select_q[b] || read_select_q[b]`` in its column
+group), rather than one gate per bank. A bank's four macros lie in four column groups spread over the whole width
+of the block, so a bank gate would drive a gated clock net across about 400 um of the SRAM row, where the tree now
+gives each macro a short branch of its own. A gate per macro stays in its pin channel, its enable is the chip enable
+that is already routed there, and it costs 20 small cells. The gate's latch passes the enable that the select
+registers hold after edge N to edge N + 1, which is the edge at which the macro samples the same ``ce_in``.
+
+The gate sits earlier in the branch than the SRAM pin by the delay of the gate (``ICGx1``, about 40 ps at SS) and
+its buffer (about 35 ps), so the enable has about 76 ps less time than the macro's own ``ce_in``. The gate's setup
+is 55 to 71 ps at SS. From a select register at the register mean, 689.7 - 20.7 (uncertainty) - 78 (earlier gate
+clock) - 71 (setup) - 90 (clock-to-Q) - 30 (data OCV) - 25 (clock OCV) = about 375 ps remain for the OR gate and
+about 100 um of wire, so the path is not critical. Hold at the enable gains about 38 ps at FF. The SRAM pin's
+arrival is tuned to the same target as before (2 ps of lead on estimated wires), so the SRAM hold and lead of
+section SRAM hold and clock lead hold as they are, and the skew script still stops the flow on a lead over 25 ps.
+
+In scan shift ``scan_en`` opens every gate, so the macros are clocked on every shift edge as in releases 1.0 and
+1.1, and their contents are not kept. In capture the gates follow the select registers' scanned values.
+
+Other savings
+-------------
+
+The rest of the block took 43.37 mW (ESO1): the clock network 13.47 mW, the registers 14.16 mW and the logic
+15.74 mW. The candidates that the analysis found, each with its largest possible saving at TT, are listed in the
+run record. Release 2.0 takes only the SRAM gates, because each other candidate is worth at most a few percent of
+them, and most would change the tree that releases 1.0 and 1.1 closed.
+
+- Registers on the free-running clock whose value rarely changes (540 of them, 1.08 mW before the cost of gates).
+  The trace buffer's read address registers, 32 flops, take 0.053 mW.
+- The core_clk tree: its buffers take 11.71 mW and its wire part of the rest.
+- Threshold recovery: the cells leak 0.17 mW at TT (the macros 2.58 mW), so moving slack-rich LVT and SLVT cells
+  to RVT saves at most 0.154 mW.
+- Gating the trace path's clock while ENABLE is 0: up to 15.94 mW, with tracing off only.
+
+Target and tracing off
+----------------------
+
+The power figure is sign-off's on the whole workload run, from time 0 to 17,662 ns, so it includes reset and
+configuration (about 0.6 us). With the SRAM gates alone it is estimated at 184.04 - 78.04 + 4.8 (gated macro
+clocks) + 0.1 (the gates' own clock pins) = about 111 mW, the 60 mW allowance included, since the SRAM buffers were
+already there and now switch less. The target is at most 120 mW on the workload run, which leaves 9 mW for a new
+placement and tree. It stands as a goal on ``power_mw`` in the sign-off configuration, below the ceiling of 130 mW
+set for release 2.0, and it was set before the first power measurement of the new layout.
+
+With tracing off (ENABLE at 0, all three clocks running) release 1.1 took 156.75 mW, of which 77.97 mW was the SRAM
+clocks with no macro enabled. ``signoff/trc_idle.toml`` measures it in the workload run's window from 100 to 572 ns,
+between the end of the core reset and the ring write of ENABLE. With the gates closed in that window the estimate is
+about 79 mW.
+
+Release 2.0 measured 108.74 mW on the workload run (SO10), 7.49 mW of it in the macros' own view, and 77.68 mW
+with tracing off (IDLE2), of which 60 mW is the allowance and 2.58 mW the macros' leakage.
+
+The IR check keeps the specification's 3 mW for every SRAM, so the drop that sign-off gives is still an upper bound.
 
 Power grid
 ==========
@@ -500,10 +582,10 @@ Total per rail                                             2%      14 mV
 
 The block's share is measured by the sign-off ir check with sources at both ends of every M9 strap and every SRAM
 at 3 mW (60 mW for the 20 macros), and the logic at the sustained workload's activity. Sign-off adds the 3 mW to
-what the SRAM's Liberty gives, so it counts 141 mW for the SRAMs and 183 mW in all, more than the specification's
-3 mW a macro. The sign-off figure is therefore an upper bound on the drop in the specification's case of 3 mW per
+what the SRAM's Liberty gives, so it counted 141 mW for the SRAMs and 184 mW in all in release 1.1, and 67.5 mW and
+108.7 mW with the SRAM clock gates of release 2.0 (SO10), more than the specification's 3 mW a macro. The sign-off figure is therefore an upper bound on the drop in the specification's case of 3 mW per
 active SRAM, and it is the figure we give. The first grid (M9 of 1.6 um every 21.6 um, M5 every 5.76 um, M7 in every eighth gap) measured 3.96%
-on VDD and 3.08% on VSS (SO2). The grid above measured 0.820% and 0.759% (run IRG2).
+on VDD and 3.08% on VSS (SO2). The grid above measured 0.820% and 0.759% (run IRG2), and 0.51% and 0.53% in release 2.0 (SO10).
 
 
 Manufacturability rules

@@ -4,8 +4,9 @@ Runs
 One row for each run that decided something. Figures are at the SS corner, with ideal clocks
 up to placement and extracted wires from R3 on, unless the row says otherwise. Hold is the
 worst hold slack at FF. Area is the placed standard-cell area, without the SRAMs. Stages not
-reached are left empty. ``signoff.csv`` holds the figures of run SO9 for sign-off's record
-check, and those of ESO1 under ``trc_eco1`` for the ECO's, written by ``signoff run --record``.
+reached are left empty. ``signoff.csv`` holds the figures of run SO10 for sign-off's record
+check (release 2.0), and those of ESO1 under ``trc_eco1`` for release 1.1's ECO, written by
+``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -653,3 +654,73 @@ check, and those of ESO1 under ``trc_eco1`` for the ECO's, written by ``signoff 
      - 0 (drc deck)
      - SIGNOFF PASS, 30 checks, SO9's record compared (17 of 17 equal)
      - `eco1.rst <eco1.rst>`_
+   * - PA1
+     - release 1.1's power by group, unit and clock, from ESO1's power check (``make power-breakdown``)
+     - analysis
+     -
+     -
+     -
+     -
+     -
+     - 184.04 mW, 78.04 mW of it the SRAM clocks
+     - `power.rst <power.rst>`_
+   * - PA2
+     - release 1.1's layout (ESO1), sign-off's power check alone with tracing off (100 to 572 ns of the workload run)
+     - sign-off (power)
+     -
+     -
+     -
+     -
+     -
+     - 156.75 mW
+     - `power.rst <power.rst>`_
+   * - PA3
+     - release 1.1's RTL, each SRAM's accesses in the workload run (later ``make sram-activity``)
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     - 785 writes and 785 reads a macro in 25,597 cycles (6.13%)
+     - `power.rst <power.rst>`_
+   * - R16
+     - the RTL and flow of 9ec6e5f, ``make final THREADS=8``: release 2.0 with the SRAM clock gates
+     - final, GDS, views
+     - +12.1
+     - 0
+     - +8.0
+     - 13
+     - 0
+     - 79,956 cells, skew 48.3 ps, SRAM lead -2.4 to +16.5 ps, rules clean
+     - `power.rst <power.rst>`_
+   * - SO10
+     - R16, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in the working folder
+     - sign-off
+     - +21.4
+     - 0
+     - +5.5
+     -
+     - 0 (drc deck)
+     - SIGNOFF FAIL on crossings alone (16 STALLS flops unlisted), 28 checks passed, power 108.74 mW, IR 0.51% and 0.53%
+     - `power.rst <power.rst>`_
+   * - IDLE2
+     - R16, ``make power-idle THREADS=4``: sign-off's power check with tracing off
+     - sign-off (power)
+     -
+     -
+     -
+     -
+     -
+     - 77.68 mW
+     - `power.rst <power.rst>`_
+   * - SO10b
+     - R16 with d084c94's configuration, sign-off's crossings check alone
+     - sign-off (crossings)
+     -
+     -
+     -
+     -
+     -
+     - crossings pass, 15 of 15 items
+     - `power.rst <power.rst>`_
