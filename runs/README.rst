@@ -724,3 +724,23 @@ check (release 2.0), and those of ESO1 under ``trc_eco1`` for release 1.1's ECO,
      -
      - crossings pass, 15 of 15 items
      - `power.rst <power.rst>`_
+   * - REL5
+     - d97685f, fresh clone not pulled forward, empty build folder, ``make signoff THREADS=8``
+     - sign-off
+     - +21.4
+     - 0
+     - +5.5
+     - 13
+     - 0 (drc deck)
+     - SIGNOFF PASS, 30 checks, SO10's record compared (17 of 17 equal), R16's DEF rebuilt byte for byte
+     - `power.rst <power.rst>`_
+   * - REL6
+     - d97685f in REL5's clone, ``signoff run signoff/trc.toml --release``
+     - sign-off (release)
+     - +21.4
+     - 0
+     - +5.5
+     -
+     - 0 (drc deck)
+     - SIGNOFF PASS as a release run, 30 checks, nothing left out, record 17 of 17
+     - `power.rst <power.rst>`_

@@ -141,6 +141,23 @@ word unlisted, because folding revision 1.1 into the mainline had left that line
 out. The configuration was mended (d084c94), and sign-off's crossings check alone then passed (SO10b). Every other
 check of SO10 passed, 28 in all, with the power goal met.
 
+Release runs (REL5 and REL6)
+----------------------------
+
+The release commit is d97685f, which holds SO10's record and the mended crossing list. A fresh clone of it, with an
+empty build folder and not pulled forward, ran ``make signoff THREADS=8`` (REL5). The flow rebuilt R16 (the routed
+DEF and the skew report equal byte for byte), every project check passed, and sign-off ended::
+
+    PASS  crossings    15 of 15 items passed
+    PASS  power        5 of 5 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS trc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with power 108.74 mW, setup +21.4 ps and hold +5.5 ps. In the same clone, ``signoff run signoff/trc.toml
+--release`` followed (REL6). It ended SIGNOFF PASS with the same 30 checks and the record equal (17 of 17), and its report marks the run as a release run with nothing left out. It took about 45 minutes. On another clean clone of d97685f, ``.ci/run`` with an empty home folder
+passed 16 of 16 steps in 1,529 s of steps.
+
 Checks seen failing
 -------------------
 
