@@ -141,6 +141,15 @@ word unlisted, because folding revision 1.1 into the mainline had left that line
 out. The configuration was mended (d084c94), and sign-off's crossings check alone then passed (SO10b). Every other
 check of SO10 passed, 28 in all, with the power goal met.
 
+Global routing of R16 ends 13 tracks over its adjusted capacity, on twelve gcell edges, most of them at the
+corners of the SRAM row's middle gap, where the back end's buses cross the gap's walls above and beside the
+macros (``make picture``, map below). Detailed routing closed with no violation. No attempt to remove them was
+made on this placement, and the figure stands in the pending list.
+
+.. image:: congestion_r16.png
+   :width: 100%
+   :alt: Global route of R16, gcell edges over capacity ringed
+
 Release runs (REL5 and REL6)
 ----------------------------
 
