@@ -192,9 +192,12 @@ pin_row [concat ring_rst_n ring_clk ring_in_valid [bus ring_in_data 0 7]] M4 wes
 pin_row [concat scan_en [bus scan_in 0 15] [bus scan_out 0 15]] M4 west $low [expr {$height - 14}]
 pin_row [concat ring_out_valid [bus ring_out_data 0 7]] M4 east [expr {$height - 12}] [expr {$height - 2}]
 
-# SCAN, RULES AND GRID
+# SCAN, SPARES, RULES AND GRID
 source [file join [file dirname [info script]] scan.tcl]
 swap_scan_flops
+
+source [file join [file dirname [info script]] spares.tcl]
+place_spare_groups $width $height $sram_height $gap_west $gap_east
 
 source [file join [file dirname [info script]] rules.tcl]
 pad_complex_cells

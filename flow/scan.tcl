@@ -78,6 +78,7 @@ proc output_net {inst pin} {
 # SCAN STITCHING
 # After the first global placement, the flops are ordered by clock domain and then in
 # serpentine columns across the block, and cut into chains of equal length (within one).
+# Spare flops stay off the chains, since their inputs are tied until a change takes them.
 # A lockup latch, clocked by the launching flop's clock, joins the domains where a chain
 # crosses from one to the next. No chain ends on a synchronizer's first stage.
 proc stitch_scan_chains {chains column_width} {
@@ -86,6 +87,7 @@ proc stitch_scan_chains {chains column_width} {
   set dbu [$block getDbUnitsPerMicron]
   set domains {}
   foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} { dict set domains $inst [flop_domain $inst] }
   }
   set keyed {}

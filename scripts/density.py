@@ -5,6 +5,8 @@ import sys
 
 from defread import Design
 
+DESIGNS = {}
+
 
 def overlap(a, b):
     width = min(a[2], b[2]) - max(a[0], b[0])
@@ -18,8 +20,12 @@ def main():
     parser.add_argument('--bin', type=float, default=8.64, help='bin side in um')
     parser.add_argument('--limit', type=float, default=60.0, help='largest local density in percent')
     parser.add_argument('--before', help='layout before a change: a bin over the limit passes if it was as full there')
+    parser.add_argument('--without-prefix', help='also give the figures without the cells whose names start with this')
+    parser.add_argument('--top', type=int, default=5, help='fullest bins listed with --without-prefix')
     args = parser.parse_args()
     judged, status = measure(args.def_file, args, report=True)
+    if args.without_prefix:
+        compare(args.def_file, args)
     if not args.before:
         return status
     before, _ = measure(args.before, args, report=False)
@@ -35,9 +41,13 @@ def main():
     return 0
 
 
-def measure(def_file, args, report):
-    """Density of every judged bin, and the exit status of the limit check, printed when report is set."""
-    design = Design(def_file)
+def measure(def_file, args, report, without=None, figures=None):
+    """Density of every judged bin, and the exit status of the limit check, printed when report is set.
+
+    Cells whose names start with without are left out, and figures, when given, receives the totals."""
+    if def_file not in DESIGNS:
+        DESIGNS[def_file] = Design(def_file)
+    design = DESIGNS[def_file]
     units = design.units
     row_height = 270 * units / 1000
     side = round(args.bin * units)
@@ -59,12 +69,18 @@ def measure(def_file, args, report):
     region_cells = collections.Counter()
     cell_area = 0.0
     macro_area = 0.0
+    left_out = 0
+    left_out_area = 0
     # Fill cells of a finished layout occupy free room, so they are not counted.
     for name, component in design.components.items():
         if component['place'] is None or component['master'].startswith('FILLER'):
             continue
         box = design.outline(name)
         area = (box[2] - box[0]) * (box[3] - box[1])
+        if without and name.startswith(without):
+            left_out += 1
+            left_out_area += area
+            continue
         if component['height'] > 1.0:
             macro_area += area
             continue
@@ -106,9 +122,12 @@ def measure(def_file, args, report):
         if region not in worst_by_region or density > worst_by_region[region][0]:
             worst_by_region[region] = (density, key)
 
+    core = (x1 - x0) * (y1 - y0)
+    if figures is not None:
+        figures.update(cells=cell_area, macros=macro_area, room=total_room, core=core, left_out=left_out,
+                       left_out_area=left_out_area, bin_box=bin_box)
     if not report:
         return judged, 0
-    core = (x1 - x0) * (y1 - y0)
     print(f'core {design.um(x1 - x0):.2f} x {design.um(y1 - y0):.2f} um, '
           f'utilization {100.0 * (cell_area + macro_area) / core:.1f}% with macros, '
           f'{100.0 * cell_area / total_room:.1f}% of the rows')
@@ -130,6 +149,35 @@ def measure(def_file, args, report):
         return judged, 1
     print(f'PASS all {len(judged)} bins within {args.limit}%')
     return judged, 0
+
+
+def compare(def_file, args):
+    """Utilization and the fullest bins with and without the cells named by the prefix."""
+    prefix = args.without_prefix
+    full = {}
+    part = {}
+    judged, _ = measure(def_file, args, report=False, figures=full)
+    without, _ = measure(def_file, args, report=False, without=prefix, figures=part)
+    design = DESIGNS[def_file]
+
+    def where(key):
+        box = full['bin_box'](key)
+        return f'({design.um(box[0]):.1f}, {design.um(box[1]):.1f})'
+
+    def utilization(figures):
+        return (f'{100.0 * (figures["cells"] + figures["macros"]) / figures["core"]:.1f}% with macros, '
+                f'{100.0 * figures["cells"] / figures["room"]:.1f}% of the rows')
+
+    print(f'without the {part["left_out"]} {prefix}* cells ({part["left_out_area"] / design.units ** 2:.1f} um2): '
+          f'utilization {utilization(part)}')
+    print(f'{"fullest bins at (um)":<22} {"with %":>7} {"without %":>10}')
+    for key in sorted(judged, key=judged.get, reverse=True)[:args.top]:
+        print(f'{where(key):<22} {judged[key]:>7.1f} {without[key]:>10.1f}')
+    key = max(without, key=without.get)
+    print(f'worst bin without the {prefix}* cells {without[key]:.1f}% at {where(key)} um')
+    key = max(judged, key=lambda item: judged[item] - without[item])
+    print(f'the {prefix}* cells add at most {judged[key] - without[key]:.1f}% to a bin, '
+          f'{without[key]:.1f}% to {judged[key]:.1f}% at {where(key)} um')
 
 
 if __name__ == '__main__':

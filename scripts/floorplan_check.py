@@ -6,6 +6,7 @@ import re
 import sys
 
 from defread import Design
+from scan_chains import taken_spares
 
 OUTPUT_PINS = {'Y', 'QN', 'Q', 'GCLK', 'CON', 'SN', 'H', 'L'}
 SIDES = {
@@ -195,7 +196,7 @@ def check_reserved(design, report, period, phase):
         report.check(hits == 0, f'no grid shape or pin on or beside a reserved {layer} track ({len(shapes)} shapes checked)')
 
 
-def check_chains(design, report, count):
+def check_chains(design, report, count, taken=frozenset()):
     drivers = {}
     loads = collections.defaultdict(list)
     for net, connections in design.nets.items():
@@ -212,7 +213,8 @@ def check_chains(design, report, count):
         for inst, pin in connections:
             net_of[(inst, pin)] = net
 
-    flops = {name for name, c in design.components.items() if c['master'].startswith('SDFH')}
+    flops = {name for name, c in design.components.items() if c['master'].startswith('SDFH') and not name.startswith('spare_')}
+    spares = {name for name, c in design.components.items() if c['master'].startswith('SDFH') and name.startswith('spare_')}
     lengths = []
     seen = set()
     for chain in range(count):
@@ -241,7 +243,12 @@ def check_chains(design, report, count):
         lengths.append(length)
     if lengths:
         report.check(max(lengths) - min(lengths) <= 1, f'chains balanced: {min(lengths)} to {max(lengths)} flops')
-    report.check(len(seen) == len(flops), f'{len(seen)} of {len(flops)} scan flops on a chain')
+    # A spare flop that a change lists as taken counts with the scan flops once it is on a chain.
+    flops |= seen & spares & taken
+    spares -= taken
+    report.check(seen == flops, f'{len(seen & flops)} of {len(flops)} scan flops on a chain')
+    report.check(not seen & spares, f'{len(seen & spares)} of {len(spares)} spare flops on a chain'
+                 + (' (spares listed as taken not counted)' if taken else ''))
 
 
 def main():
@@ -255,6 +262,7 @@ def main():
     parser.add_argument('--chains', type=int, default=16)
     parser.add_argument('--period', type=int, default=5)
     parser.add_argument('--phase', type=int, default=0)
+    parser.add_argument('--taken', help='list of spares taken by a metal-only change, one instance a line')
     args = parser.parse_args()
 
     design = Design(args.def_file)
@@ -264,7 +272,7 @@ def main():
     check_pins(design, report)
     check_layers(design, report, args.flow)
     check_reserved(design, report, args.period, args.phase)
-    check_chains(design, report, args.chains)
+    check_chains(design, report, args.chains, taken_spares(args.taken) if args.taken else frozenset())
     print(f'{report.failures} failed' if report.failures else 'all passed')
     return 1 if report.failures else 0
 

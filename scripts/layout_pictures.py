@@ -29,6 +29,7 @@ UNITS = [
     ('buffer', 'trace buffer control', 0xedc948),
     ('atb', 'row FIFO and ATB master', 0xb07aa1),
     ('ring', 'ring and registers', 0xff9da7),
+    ('spares', 'spare cells', 0x101010),
     ('other', 'trees, resets, other', 0xbab0ac),
 ]
 PREFIXES = {
@@ -209,6 +210,8 @@ class Layout:
 
 # UNIT OF EVERY CELL
 def unit_by_name(name):
+    if name.startswith('spare_'):
+        return 'spares'
     parts = name.split('.')
     if parts[0] == 'u_queue' and len(parts) > 2 and parts[1].startswith('g_lane['):
         return 'lanes'
@@ -423,6 +426,23 @@ def picture_units(args):
             picture.box(marker, box.enlarged(ring, ring))
         entries.append((marker, f'SRAM clock gate ({len(gates)})'))
         print(f'PICTURE SRAM clock gates: {len(gates)}')
+
+    # Spare groups, ringed as above
+    groups = collections.defaultdict(list)
+    for name, (master, box) in design.cells.items():
+        found = re.match(r'spare_(\d+)_', name)
+        if found:
+            groups[found.group(1)].append(box)
+    if groups:
+        marker = picture.style(frame=0x101010, width=3, hollow=True)
+        ring = picture.um(1.5)
+        for boxes in groups.values():
+            outline = boxes[0]
+            for box in boxes[1:]:
+                outline = outline + box
+            picture.box(marker, outline.enlarged(ring, ring))
+        entries.append((marker, f'spare group ({len(groups)})'))
+        print(f'PICTURE spare groups: {len(groups)}')
     picture.legend(labels, entries, die.left, die.bottom - size * 1.2, size, bar=50)
     picture.save(args.png, args.width)
     for key, label, _ in UNITS:

@@ -92,8 +92,8 @@ def next_stage(net, masters, nets, net_of, inverted):
     return found
 
 
-def trace(chain, masters, nets, pin_nets, net_of):
-    """(flops, latches, inverted, problem) of the chain from scan_in[chain]."""
+def trace(chain, masters, nets, pin_nets, net_of, members=None):
+    """(flops, latches, inverted, problem) of the chain from scan_in[chain]. The flops go to members if given."""
     port = f'scan_in[{chain}]'
     if port not in pin_nets:
         return 0, 0, False, f'{port} is not connected'
@@ -119,6 +119,8 @@ def trace(chain, masters, nets, pin_nets, net_of):
         _, pin_out, inverting, kind = element_of(masters[instance])
         if kind == 'flop':
             flops += 1
+            if members is not None:
+                members.append(instance)
         else:
             latches += 1
         inverted ^= inverting
@@ -127,13 +129,26 @@ def trace(chain, masters, nets, pin_nets, net_of):
             return flops, latches, inverted, f'{unescape(instance)} has no {pin_out} net'
 
 
+def taken_spares(path):
+    """Instance names of a taken-spares list, one a line, with # comments."""
+    with open(path) as handle:
+        return {line.split('#', 1)[0].strip() for line in handle} - {''}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('def_file')
     parser.add_argument('--chains', type=int, default=16)
     parser.add_argument('--list', help='chain list to write')
     parser.add_argument('--include', help='SystemVerilog include with the chain lengths and inversions to write')
+    parser.add_argument('--taken', help='list of spares taken by a metal-only change, one instance a line')
     args = parser.parse_args()
+
+    try:
+        taken = taken_spares(args.taken) if args.taken else set()
+    except OSError as error:
+        print(f'FAIL {error}')
+        return 1
 
     try:
         masters, nets, pin_nets, net_of = read_design(args.def_file)
@@ -141,18 +156,33 @@ def main():
         print(f'FAIL {error}')
         return 1
 
-    results = [trace(chain, masters, nets, pin_nets, net_of) for chain in range(args.chains)]
-    scan_flops = sum(1 for master in masters.values() if SCAN_FLOP.match(master))
+    members = [[] for _ in range(args.chains)]
+    results = [trace(chain, masters, nets, pin_nets, net_of, members[chain]) for chain in range(args.chains)]
+
+    # Spare flops stay off the chains unless a change lists them as taken, and a taken one on a chain
+    # counts with the scan flops.
+    spares = {name for name, master in masters.items() if SCAN_FLOP.match(master) and name.startswith('spare_')}
+    on_chains = {name for chain in members for name in chain}
+    taken_on = on_chains & spares & taken
+    stray = sorted(on_chains & spares - taken)
+    scan_flops = sum(1 for name, master in masters.items() if SCAN_FLOP.match(master) and name not in spares)
+    scan_flops += len(taken_on)
     failures = 0
     print(f'{"chain":>5} {"flops":>6} {"latches":>7} {"inverts":>7}')
     for chain, (flops, latches, inverted, problem) in enumerate(results):
         print(f'{chain:>5} {flops:>6} {latches:>7} {"yes" if inverted else "no":>7}' + (f'  FAIL {problem}' if problem else ''))
         failures += problem is not None
-    chained = sum(result[0] for result in results)
+    chained = sum(result[0] for result in results) - len(stray)
     lengths = [result[0] for result in results]
-    print(f'{chained} of {scan_flops} scan flops on {args.chains} chains, lengths {min(lengths)} to {max(lengths)}')
+    print(f'{chained} of {scan_flops} scan flops on {args.chains} chains, lengths {min(lengths)} to {max(lengths)}, '
+          f'{len(spares - on_chains)} spare flops off them' + (f', {len(taken_on)} taken spare flops on them' if taken else ''))
     if chained != scan_flops:
         print(f'FAIL {scan_flops - chained} scan flops are on no chain')
+        failures += 1
+    if stray:
+        chain_of = {name: chain for chain, names in enumerate(members) for name in names}
+        shown = ', '.join(f'{unescape(name)} on chain {chain_of[name]}' for name in stray[:3])
+        print(f'FAIL {len(stray)} spare flops not listed as taken are on a chain ({shown})')
         failures += 1
     if max(lengths) - min(lengths) > 1:
         print('FAIL chains differ in length by more than one flop')
