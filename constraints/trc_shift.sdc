@@ -9,30 +9,32 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# MODE
-# Shift mode selects the scan inputs of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 source [file join [file dirname [info script]] trc_common.sdc]
 source /opt/signoff/sdc.tcl
 
 # SCAN PORTS
+# scan_en is left free and timed like the scan inputs, so that its change into and out of
+# capture reaches every scan flop and clock gate within one shift cycle. The functional paths
+# that capture then opens, between clocks too, are timed at the shift period, whichever clocks
+# the tester pulses together.
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 4000 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$core_outside -max 4000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core_outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
-# The tester holds the functional inputs steady during shift, and with scan_en at 1 no flop
-# captures a D pin, so these ports have no budget here. They are bounded by one shift period.
+# The tester holds the functional inputs steady through shift, sets them before each capture
+# pulse and strobes the outputs before that pulse, so these ports have no budget here. They
+# are bounded by one tester cycle.
 set functional_inputs [get_ports {retire_data* atb_ready atb_afvalid atb_syncreq ring_in_*}]
 set functional_outputs [get_ports {retire_stall atb_valid atb_data* atb_bytes* atb_id* atb_afready ring_out_*}]
 set_max_delay 10000 -ignore_clock_latency -from $functional_inputs
-# Held steady by the tester, so no hold relation exists.
+# The inputs stay unchanged until after the capture pulse, so no hold relation exists.
 set_false_path -hold -from $functional_inputs
 
-# Not observed during shift, so bounded by one shift period as above.
+# Strobed ahead of the capture pulse, and bounded by one tester cycle as above.
 set_max_delay 10000 -ignore_clock_latency -to $functional_outputs
-# Not observed during shift, so no hold relation exists.
+# A capture edge changes an output only after the strobe, so no hold relation exists.
 set_false_path -hold -to $functional_outputs
+
