@@ -15,7 +15,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 export NETLIST := $(BUILD)/synth/trc_top.v
 
 .PHONY: all help synth floorplan place cts route eco final gds views views-commit views-check rules picture checks signoff ci \
-  clean-flow sram-gates views-compare power-breakdown power-idle FORCE
+  clean-flow sram-gates spares views-compare power-breakdown power-idle power-peak FORCE
 all: place
 
 help:
@@ -27,9 +27,9 @@ help:
 	@echo '  views-check       timing models, abstract pins and both cluster checks against the routed block'
 	@echo '  abutment-check edge-access-check cluster-rules   cluster checks on the committed abstract'
 	@echo '  rules picture checks   rules report, pictures, floorplan, density and SRAM gate checks'
-	@echo '  sram-gates views-compare   SRAM gates of the final layout, abstract against release 1.1'
+	@echo '  sram-gates spares views-compare   SRAM gates and spare groups of the final layout, abstract against release 2.0'
 	@echo '  sram-activity bench-random-start   SRAM accesses and clock edges, bench runs from random starts'
-	@echo '  power-breakdown power-idle   power by unit and clock of a sign-off run, power with tracing off'
+	@echo '  power-breakdown power-idle power-peak   power by unit and clock of a sign-off run, with tracing off, at the busiest bench run'
 	@echo '  xprop scan-sim vt ir-sources ir-sources-check   own checks (tools/checks.mk)'
 	@echo '  bench model-test unit-test   simulations, one target for each simulator in tools/sim.mk'
 	@echo '  equiv-final       equivalence of the final netlist with the RTL (tools/equiv.mk)'
@@ -59,7 +59,7 @@ $(BUILD)/synth/trc_top.v: $(BUILD)/synth/inputs.sha
 synth: $(BUILD)/synth/trc_top.v
 
 # FLOORPLAN
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/rules.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/spares.tcl flow/rules.tcl flow/pdn.tcl
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/trc_top.v FORCE
 	$(call stamp,$(PNR),$(BUILD)/synth/trc_top.v $(SDC_ALL) $(FLOORPLAN_SCRIPTS))
@@ -198,7 +198,7 @@ VIEWS_DEF ?= $(BUILD)/final/trc_top.def
 VIEWS_GDS ?= $(BUILD)/final/trc_top.gds
 VIEWS_MODELS := func_ss func_tt func_ff shift_ss shift_ff
 VIEWS_SCRIPTS := flow/setup.tcl flow/views.tcl flow/rules.tcl scripts/lef_reserved_tracks.py \
-  scripts/lef_reserved_check.py scripts/views_header.py
+  scripts/lef_reserved_check.py scripts/views_header.py scripts/spare_list.py
 export VIEWS_DB
 
 $(BUILD)/views/inputs.sha: $(VIEWS_DB) FORCE
@@ -218,6 +218,7 @@ $(BUILD)/views/reserved.rpt: $(BUILD)/views/inputs.sha $(VIEWS_GDS)
 	  $(foreach model,$(VIEWS_MODELS),$(@D)/trc_top_$(model).lib)
 	python3 scripts/views_header.py --out $(@D)/committed \
 	  --made-by 'make views (flow/views.tcl, reserved tracks cut by scripts/lef_reserved_tracks.py)' $(@D)/trc_top.lef
+	python3 scripts/spare_list.py $(VIEWS_DEF) -o $(@D)/committed/trc_top_spares.csv
 	@mv $@.new $@
 	@cat $@
 
@@ -226,7 +227,7 @@ views: $(BUILD)/views/reserved.rpt
 # COMMITTED VIEWS
 # The abstract and the timing models are kept in views/ for the cluster, with a header in place
 # of the generator's own line. Sign-off's rebuilt check compares them with the rebuilt ones.
-VIEWS_COMMITTED := trc_top.lef $(foreach model,$(VIEWS_MODELS),trc_top_$(model).lib)
+VIEWS_COMMITTED := trc_top.lef $(foreach model,$(VIEWS_MODELS),trc_top_$(model).lib) trc_top_spares.csv
 
 views-commit: $(BUILD)/views/reserved.rpt
 	@mkdir -p views
@@ -359,19 +360,24 @@ $(BUILD)/$(CONGESTION_STAGE)/congestion.png: $(BUILD)/$(CONGESTION_STAGE)/trc_to
 picture: $(BUILD)/place/trc_top.png $(PICTURES)
 
 checks: $(BUILD)/place/trc_top.odb
-	python3 scripts/density.py $(BUILD)/place/trc_top.def --limit 60
+	python3 scripts/density.py $(BUILD)/place/trc_top.def --limit 60 --without-prefix spare_
 	python3 scripts/floorplan_check.py $(BUILD)/place/trc_top.def
 	python3 scripts/sram_gate_check.py $(BUILD)/place/trc_top.def
+	python3 scripts/spare_check.py $(BUILD)/place/trc_top.def
+
+# Spare groups of the final layout: where placement fixed them, inputs tied, outputs open
+spares: $(BUILD)/final/trc_top.odb
+	python3 scripts/spare_check.py $(BUILD)/final/trc_top.def --placed $(BUILD)/place/trc_top.def
 
 # Each SRAM's clock through its own gate, on the chip enable and scan_en, in the final layout
 sram-gates: $(BUILD)/final/trc_top.odb
 	python3 scripts/sram_gate_check.py $(BUILD)/final/trc_top.def
 
-# The abstract against release 1.1's, read from its commit: pins, outline and reserved tracks kept
-RELEASE_1_1 := 27a8560
+# The abstract against release 2.0's, read from its commit: pins, outline and reserved tracks kept
+RELEASE_2_0 := d97685f
 views-compare: $(BUILD)/views/reserved.rpt scripts/lef_compare.py
-	git show $(RELEASE_1_1):views/eco1/trc_top.lef > $(BUILD)/views/release_1_1.lef
-	python3 scripts/lef_compare.py $(BUILD)/views/committed/trc_top.lef $(BUILD)/views/release_1_1.lef
+	git show $(RELEASE_2_0):views/trc_top.lef > $(BUILD)/views/release_2_0.lef
+	python3 scripts/lef_compare.py $(BUILD)/views/committed/trc_top.lef $(BUILD)/views/release_2_0.lef
 
 # POWER
 # The breakdown by group, unit and clock of a sign-off run's power check (POWER_RUN names its
@@ -391,13 +397,19 @@ power-idle: final gds
 	signoff run signoff/trc_idle.toml --only power -j $(THREADS) --out $(BUILD)/signoff/trc_idle
 	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/trc_idle
 
+# Power on the bench run that writes the most rows per cycle (signoff/trc_peak.toml), for the
+# cluster's budget
+power-peak: final gds
+	signoff run signoff/trc_peak.toml --only power -j $(THREADS) --out $(BUILD)/signoff/trc_peak
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(BUILD)/signoff/trc_peak
+
 # SIGN-OFF
 # Rebuilds the block to GDS and the views with its skew and rules reports, runs the project's
 # own checks, then the whole sign-off run. Each step stops the target on a failure, and
 # sign-off's verdict is its last line.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final gds views views-check views-compare checks sram-gates
+signoff: final gds views views-check views-compare checks sram-gates spares
 	$(MAKE) xprop scan-sim vt ir-sources-check sram-activity bench-random-start
 	signoff run signoff/trc.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trc
 

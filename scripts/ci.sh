@@ -41,6 +41,8 @@ step flow make place THREADS="$threads"
 step route make final THREADS="$threads"
 step flow-gate python3 scripts/flow_gate.py
 step sram-gates make sram-gates
+step spares make spares
+step spare-cases python3 tests/cases/spares/spare_cases.py build/place/trc_top.def --out build/spare_cases
 step equivalence make equiv-final THREADS="$threads"
 step early signoff run signoff/trc.toml --early build/place/trc_top.def -j "$threads" --out build/signoff/ci-early
 step floorplan make checks

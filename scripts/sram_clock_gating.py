@@ -84,6 +84,9 @@ def main():
            "measured writes", "measured reads", "gated clock mW"], rows)
 
     # Whole buffer
+    # A row fills the macros of one bank, one in each column, so one column's writes are the rows.
+    first_column = min(key[0] for key in macros)
+    rows_written = sum(value[1] for key, value in macros.items() if key[0] == first_column)
     free_mw = len(macros) * 2 * EDGE_PJ * cycles / run_ns
     gated_mw = 2 * EDGE_PJ * enabled_total / run_ns
     rows = [
@@ -91,6 +94,8 @@ def main():
         ["run length (ns)", f"{run_ns:.3f}"],
         ["core cycles while measuring", measured],
         ["enabled SRAM cycles, all macros", enabled_total],
+        ["rows written", rows_written],
+        ["trace bytes per core cycle", f"{32 * rows_written / cycles:.3f}"],
         ["SRAM clock power, clock every cycle (mW)", f"{free_mw:.3f}"],
         ["SRAM clock power, clock on enabled cycles (mW)", f"{gated_mw:.3f}"],
         ["saving (mW)", f"{free_mw - gated_mw:.3f}"],
