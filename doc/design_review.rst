@@ -496,9 +496,9 @@ constraints. The reviewer ran no tool. Each fix below is in the plan, a check or
      - Both modes hold ``scan_en`` by case analysis, so no mode times its transition, and the SRAM gates' test
        enables, fed about 78 ps early, are its tightest endpoints.
      - minor
-     - None in release 2.0. The transition of ``scan_en`` has no timed mode in releases 1.0 and 1.1 either, and it
-       stays listed as open in the README.
-     - not covered
+     - None in release 2.0. Release 2.1 leaves ``scan_en`` free in the shift mode, with the scan port budget as its
+       input delay, so its paths to every scan enable and clock gate test enable are timed at SS and FF.
+     - sign-off's timing of the shift mode (run SO11, release 2.1)
 
 The reviewer also worked, and found holding: the enable launched from the select registers passes the latch to the
 edge at which the macro samples the same ``ce_in``, with at least 330 ps of slack on a late leaf; the gate adds
@@ -507,3 +507,101 @@ reset or a long idle is neither lost nor repeated, and writes from random values
 never read; a flush, an ATB reset or a core reset with a read in flight leaves the bank mux aligned with the read
 that opened the gate; the gate carries nothing from shift into capture; the other mutants of the enable (stuck at 0,
 inverted, the address mux) lose rows, which the bench sees; and the power arithmetic of the plan.
+
+
+Release 2.1
+===========
+
+The spare-cell plan (plan, section ECO capacity, with its script and R17's layout) and the shift-mode constraints
+(the plan of leaving ``scan_en`` free in shift, with a draft of the constraints) were reviewed before the release's
+layout, by a reviewer who had no part in them. The reviewer read R17's layout, reports and the kit's Liberty, and
+ran short timing sessions of their own, but no flow stage or sign-off run. Each fix below is in the plan, the flow,
+a check or the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The plan took a spare flop's clock from the nearest leaf net of its domain. For 45 of the 53 groups the
+       nearest net with register clock pins lies behind a clock gate, and for 4 the nearest net feeds only buffers
+       and gates. Group 26 would take ``clknet_leaf_22_core_clk`` (0.39 um away), which arrives at 210 to 213 ps at
+       SS, against a register mean of 356 ps, so the new flop would add about 174 ps of skew.
+     - serious
+     - The plan defines a free leaf: a net of the last buffer level with register clock pins, driven from the port
+       through buffers and inverters alone. The spare list gives each group's nearest free leaf, its driver and
+       distance.
+     - ``views/trc_top_spares.csv`` (``scripts/spare_list.py``)
+   * - H2
+     - ``ICGx1`` takes 29 ps from CLK to GCLK at SS with two flops and 46 ps with four, and passes 60 ps of slew at
+       TT with about seven. Two gated flops on the late leaf ``clknet_leaf_192_core_clk`` (376 ps) land at about
+       409 ps, 70 ps of skew. From the level above, five flops give 63 ps.
+     - serious
+     - The plan limits a spare gate to two flops on a late leaf and four from the level above, and notes that the
+       block's own gates are upsized by the tree step.
+     - the change's own sign-off (plan, Taking a spare)
+   * - H3
+     - Joining the chain that passes nearest crosses clock domains. For groups 45, 47 and 48 the nearest chained flop
+       is on atb_clk. A core_clk spare cut in after ``u_atb.upper_q[127]`` misses hold by about 47 ps at FF, and the
+       group's one delay cell gives 18.5 ps.
+     - serious
+     - A spare flop joins a segment of its own domain, or gets a lockup latch, and each new SI hop is timed for hold
+       in shift. The spare list gives each group's nearest core_clk flop on a chain.
+     - plan, Taking a spare; ``views/trc_top_spares.csv``
+   * - H4
+     - The project's own checks fail every change that takes a spare. With one spare flop clocked from a leaf and
+       cut into chain 15 in a copy of R17's DEF, the spare check failed 4 of 15 checks, and the scan and floorplan
+       checks counted 18,881 chained flops of 18,880.
+     - serious
+     - ``scripts/spare_check.py``, ``scripts/scan_chains.py`` and ``scripts/floorplan_check.py`` take a list of
+       taken spares (``--taken``). A taken spare must stay in place, and a taken flop on a chain counts as a chain
+       flop.
+     - ``tests/cases/spares/spare_cases.py`` (the taken case passes with the list and fails without it)
+   * - H5
+     - The draft cut hold on the functional paths between clocks in shift, on the premise that the tester pulses one
+       clock at a time in capture, which no document states. On R17 those paths meet hold at FF without any
+       exception (worst +21.9 ps, ring_clk to core_clk at ``u_cfg.u_core_status_acknowledge_sync.stage1_q``), and
+       setup at SS by at least 3,372 ps.
+     - serious
+     - No exception between clocks in the shift mode. Every path that the free ``scan_en`` opens is timed at the
+       shift period, whichever clocks the tester pulses together in capture.
+     - sign-off's timing of the shift mode (run SO11)
+   * - H6
+     - Every spare and its tie nets are dont_touch, and the database refuses to connect or disconnect their pins, so
+       the plan's steps could not be carried out as written.
+     - minor
+     - The plan says that a change first clears the mark on what it takes.
+     - plan, Taking a spare
+   * - H7
+     - The plan's ``[frozen]`` table kept no layer, although the plan promises M1 unchanged. A change that gates
+       existing registers clocks them anew, which ``clock_tree`` reports under names that are not spares. The flow's
+       ECO stage removes and places the fill again, which ``base_layers`` counts.
+     - minor
+     - The table keeps ``layers = ["M1"]`` and lists every register clocked anew under ``except``. A metal-only
+       change keeps the fill.
+     - plan, Taking a spare
+   * - H8
+     - 726 hold cells in the SRAM pin channels lay up to 54.7 um from a group (``rebuffer1388``), so a hold fix at
+       an SRAM input had no delay cell within 50 um. The mix has no tie-high cell. The plan gave 116 um2 of spare
+       area, the layout 112 um2.
+     - minor
+     - Each channel gets two channel groups of two delay cells and a tie cell, and the spare check now judges the
+       channels against the 20 um limit. An unused input joins a used input of its gate. The area follows the
+       layout.
+     - ``scripts/spare_check.py`` on the placed and final layouts (run R20)
+
+The reviewer also worked, and found holding: a spare flop on the free leaf ``clknet_leaf_196_core_clk`` (3.2 um
+away, 7 sinks) moves that leaf by about 1.1 ps and keeps the skew at 47.3 ps; group 48 on its free leaf 54 um away
+lands at about 378 ps, within the skew; hold on a new D path is about +30 ps from a register on the same leaf and
++15 ps from the earliest leaf with the group's delay cell; the tie cells load 11.3 and 19.6 fF, and ``TIELOx1`` has
+no capacitance, fanout or timing limit in the kit's Liberty; no group sits in a bin over 60%, in an SRAM channel or
+in a gap wall; sign-off's equivalence and rtl checks and the equivalence checker pass with the spares, and X stays
+on the open spare outputs; ``scan_en`` hold at FF is at least +5.0 ps over 19,131 enable pins; no path between
+clocks ends on an SRAM input, a clock gate enable or an asynchronous pin; the padded spares have their free sites;
+and the ``[frozen]`` table lets a spare taken in place through.
+

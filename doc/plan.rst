@@ -39,8 +39,13 @@ The setup uncertainty is 3% of each period. The three clocks are asynchronous to
 between them is a Gray-coded FIFO pointer or a toggle handshake behind a two-flop synchronizer (``trc_sync``).
 
 There are two modes. In ``func`` the three clocks run as above and ``scan_en`` is 0. In ``shift`` the tester
-drives all three clock pins at 10 ns in phase, ``scan_en`` is 1, and every scan path is timed as one synchronous
-group with 300 ps of setup uncertainty. Sign-off uses the kit's SS, TT and FF corners with 5% OCV, and 10% on the
+drives all three clock pins at 10 ns in phase, and every scan path is timed as one synchronous group with 300 ps of
+setup uncertainty. ``scan_en`` is 1 while the chains shift and 0 for the capture pulse, and the shift mode times
+its change (release 2.1). It is an input with the scan port budget, 4 ns after the mean clock arrival at the
+registers at most and at the arrival at least, so its paths to the 18,880 scan enables and the 251 clock gates'
+test enables are timed for setup at SS and hold at FF, and its buffer tree is held to the slew and capacitance
+limits. The capture paths that it opens, between clocks too, are timed at the 10 ns of the shift mode, so the tester
+may pulse the three clocks together in capture. Sign-off uses the kit's SS, TT and FF corners with 5% OCV, and 10% on the
 SRAM, whose only view is typical.
 
 
@@ -487,8 +492,10 @@ SRAM clock gates
 A macro is accessed only for a row write or a row read, four macros at a time. The ATB side drains at most 8.83
 bytes per core cycle (see Drain rate), so in steady state at most 0.276 rows are written and 0.276 read in a core
 cycle, which enables 2.2 of the 20 macros in an average cycle, or 11%. The workload run itself is lighter. Each
-macro is written in 785 and read in 785 of its 25,597 core cycles (6.13%, 0.98 trace bytes per cycle), and
-clocked only in those cycles the macros' clock power falls from 78.0 mW to 4.8 mW.
+macro is written in 785 and read in 785 of its 25,597 core cycles (6.13%), and clocked only in those cycles the
+macros' clock power falls from 78.0 mW to 4.8 mW. A row fills the four macros of one bank and the five banks take
+turns, so the run writes 3,925 rows, 4.91 trace bytes per core cycle. Release 2.0's documents gave 0.98 bytes per
+cycle, which is one macro's writes times 32 bytes and five times too low (corrected in release 2.1, run PA4).
 
 Each macro gets its own gate, enabled by its chip enable (``write_select_q[b] || read_select_q[b]`` in its column
 group), rather than one gate per bank. A bank's four macros lie in four column groups spread over the whole width
@@ -617,6 +624,131 @@ global placement. About 15,000 flops give chains of about 940, so one load takes
 - A chain never ends on the first stage of a synchronizer.
 
 A scan shift simulation through every chain checks the stitching.
+
+
+ECO capacity
+============
+
+The block is placed 96 times, so a fix found after the base layers are frozen must be possible in the metal layers
+alone. The flow therefore places groups of spare cells before global placement, fixes them, and keeps them out of
+repair, resizing, removal and the scan chains (release 2.1). A change then takes a spare by rewiring V1 and M2 to
+M7, and every cell, its M1 and the supply grid stay as they are.
+
+Mix
+---
+
+The mix follows the cells of the netlist itself and the fixes that its logic would need. About a quarter of the
+placed cells are scan flops (18,880 of about 80,000, and 17,388 of them ``SDFHx1_ASAP7_75t_R`` in release 2.0), and
+the most common fix in a pipelined design is a register added or moved with a few gates of logic, a widened enable,
+or hold repair on a new path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 48
+
+   * - Role
+     - Cell
+     - Count
+     - Reason
+   * - flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - the block's most used flop, with a scan twin
+   * - gate
+     - ``ICGx1_ASAP7_75t_R``
+     - 1
+     - the cell of ``trc_clock_gate``, to gate new registers
+   * - nand, nor
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 + 2
+     - any small function, with the inverters
+   * - inv
+     - ``INVx1``
+     - 2
+     - polarity and small functions
+   * - aoi, oai
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 + 1
+     - a 2:1 multiplexer or an AND-OR select, the netlist's most common complex functions (AO32, OA332, AO22)
+   * - xnor
+     - ``XNOR2x1``
+     - 1
+     - compares, parity and Gray-code steps
+   * - buf
+     - ``BUFx2``
+     - 1
+     - a longer rewired net or a new fanout
+   * - delay
+     - ``HB1xp67``
+     - 1
+     - hold on a new or moved path, like the 4,795 hold cells of release 2.0
+   * - tie
+     - ``TIELOx1``
+     - 2
+     - every input of the group held low
+
+The cells are of the RVT flavour, which most cells of the block use. A group holds 16 cells: the flops, the gate
+and one tie cell in one row, the gates, buffers and the second tie cell in the row above. The first tie cell holds
+the 15 inputs of the flops, the clock gate, the inverters and the buffers, the second the 18 inputs of the other
+gates. Every output is left open. There is no tie-high cell, because an input that a change leaves unused joins a
+used input of the same gate (a NAND2 with both inputs joined is an inverter). Names begin with ``spare_`` and carry
+the group's number (``spare_12_flop0``, ``spare_12_low1`` for a tie net).
+
+The SRAM pin channels hold only the hold cells of the SRAM inputs. Each of the ten channels gets two channel groups
+of two ``HB1xp67`` and a tie cell, for a hold fix at an SRAM pin.
+
+Pattern
+-------
+
+Logic groups stand on a regular grid over every standard-cell area: three rows of fifteen over the band above the
+SRAM row and the lane band (31.68 um apart along the block and 20.38 um across it), and two rows of four in the
+middle gap of the SRAM row (26.8 by 21 um). Every point of those areas is then within about 19 um of a group's
+centre. The channel groups sit at a quarter and three quarters of the SRAM height, within about 11 um of every
+cell of their channel (one group at half the height left the channel's ends 20.8 um away). Each group is moved
+east from its grid point a site at a time until it is clear of tap and end cells, and keeps one site, or two between
+two padded cells, between its cells, so the padding rule holds for it as for every cell.
+
+53 logic groups and 20 channel groups give 908 cells, about 1% of the block's cells, and 115.3 um2 of cell area. They sit in bins that the density check counts with them, and the README gives the utilization with and
+without them. ``views/trc_top_spares.csv`` lists every spare with its group, cell and place, and for each group the
+nearest free leaf of core_clk and the nearest core_clk flop on a chain.
+
+Taking a spare
+--------------
+
+The flow marks every spare and its tie nets dont_touch, so a change first clears that mark on what it takes.
+
+- A gate is taken by disconnecting its inputs from the tie net and routing the new nets to its pins, and its output
+  to its loads. The tie cell keeps the other inputs of its group.
+- A spare flop gets its clock from a free leaf of its domain: a net of the last buffer level that reaches register
+  clock pins and is driven from the clock port through buffers and inverters alone, not behind a clock gate. Its
+  new wire may then route on M2 to M4 under the clock-net rule. A net that feeds only buffers and gates is above
+  the last level, and a leaf behind a clock gate is gated by another enable, so neither serves. The nearest free
+  leaf's clock pin is 8.4 um from a logic group's centre in the median, and over 20 um for six groups, up to
+  61.7 um (spare list of run R20, distances along the axes).
+  One load on a short wire changes the leaf's arrival by about a picosecond, but 54 um of new wire adds about 9 fF,
+  which slows a ``BUFx6f`` leaf driver by about 9 ps, so the change's own sign-off measures the skew again. The D
+  path gets hold repair from the group's delay cell.
+- A spare flop stays off the chains, with ``SE`` and ``SI`` on the tie, and is then listed as untested by scan, or
+  joins a chain at a segment of its own clock domain by one cut: the previous flop's ``QN`` to its ``SI``, its
+  ``QN`` to the next flop's ``SI``, and ``SE`` to ``scan_en``. The chains are ordered by domain (ring_clk, core_clk,
+  atb_clk), and a core_clk flop cut in after an atb_clk flop would miss hold by about 47 ps at FF, so a segment of
+  another domain needs a lockup latch. Each new ``SI`` hop is timed for hold in the shift mode and may take a delay
+  cell. Every chain holds 1,180 flops, so one flop more on one chain keeps them within one flop, and a second taken
+  flop joins another chain.
+- A spare clock gate takes its ``CLK`` from a free leaf or the buffer level above it, its ``SE`` from ``scan_en``
+  and its ``ENA`` from the new logic, and its ``GCLK`` then drives the new registers. ``ICGx1`` takes 29 ps from
+  ``CLK`` to ``GCLK`` at SS with two flops on it and 46 ps with four, and its output slew passes the 60 ps clock
+  limit at TT with about seven. On a late leaf it may therefore drive two flops within the 60 ps of skew, and from
+  the buffer level above (about 27 ps earlier) four. The block's own 251 gates are upsized by the tree step to
+  ``ICGx8DC`` and ``ICGx3``, which a metal-only change cannot do.
+- The change's own sign-off configuration has a ``[frozen]`` table on the routed block of this release that keeps
+  ``base_layers``, ``pins``, ``pin_order`` and ``outline``, with ``layers = ["M1"]`` since no signal wire of the
+  block is on M1, and lists under ``except``, with the reason, the taken spares and every register that is clocked
+  anew. ``clock_tree`` is kept with the same exceptions, since a flop on a leaf is an added sink. A metal-only
+  change keeps every cell in place, fill included, so its ECO script must not remove and place the fill again as
+  the flow's ECO stage does.
+- The floorplan, scan and spare checks take the change's list of taken spares (``--taken``), so that a taken spare
+  flop counts on its chain and its new wires are not read as faults.
 
 
 Cell types

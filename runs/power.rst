@@ -61,9 +61,10 @@ SRAM accesses (run PA3)
 ``make sram-activity`` counts every macro's accesses beside the bench. In the workload run each macro is written in
 785 cycles and read in 785 (774 to 775 of each in the measured window of 24,000 cycles), so it is enabled in 1,570
 of the 25,597 cycles, 6.13%. Sign-off's own netlist activity gives the same: ``ce_in`` duty x 25,597 = 1,570.0 and
-``we_in`` duty x 25,597 = 785.0. The trace in this run is 785 rows over 25,597 cycles, 0.98 bytes per cycle, well
-under the 8.83 bytes per cycle that the ATB side can drain, so the plan's estimate from the drain rate is an upper
-bound. Gated to those cycles, the macros' clock power would be 2 x 1.345 pJ x 31,400 / 17,662 ns = 4.78 mW, a
+``we_in`` duty x 25,597 = 785.0. The trace in this run is 3,925 rows over 25,597 cycles (a row writes the four
+macros of one bank, and the five banks take turns), 4.91 bytes per cycle, under the 8.83 bytes per cycle that the
+ATB side can drain, so the plan's estimate from the drain rate is an upper bound. Release 2.0 gave 785 rows and
+0.98 bytes per cycle here, one macro's writes taken for the buffer's, and run PA4 of release 2.1 corrects it. Gated to those cycles, the macros' clock power would be 2 x 1.345 pJ x 31,400 / 17,662 ns = 4.78 mW, a
 saving of 73.19 mW on the workload. With tracing off no macro is accessed, so all 77.97 mW would go.
 
 Further candidates
