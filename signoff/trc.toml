@@ -74,6 +74,20 @@ from = ["core_rst_n", "atb_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "the reset synchronizers have no scan twin and stay off the chains, and the tester holds every reset inactive through shift and capture, so no scan flop sees a reset change"
 
+# Shift mode
+[[crossing]]
+scheme = "other"
+from = ["retire_data", "atb_ready", "atb_afvalid", "atb_syncreq", "ring_in_valid", "ring_in_data"]
+modes = ["shift"]
+reason = "in the shift mode the tester holds the functional inputs steady through shift and changes them only between capture pulses, a tester cycle ahead of the pulse, which the shift constraints bound; they have no clock there"
+
+[[crossing]]
+scheme = "other"
+from = ["u_atb.*"]
+to = ["scan_out"]
+modes = ["shift"]
+reason = "the last chain ends on atb_clk flops, and in the shift mode the three clocks are one synchronous group at 10 ns, so the path to scan_out is timed against the scan port budget like every chain end"
+
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
