@@ -89,7 +89,7 @@ place: $(BUILD)/place/trc_top.odb
 # A core_clk skew miss on the routed block passes only while signoff/pending lists it under
 # core_clk_skew, and that row fails the stage once the skew is met.
 CORNERS_ALL := ss tt ff
-CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl flow/rules.tcl $(PNR_HOOKS)
+CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl flow/spares.tcl flow/rules.tcl $(PNR_HOOKS)
 
 define skew_check
 	@listed=$$(grep -c '^core_clk_skew ' signoff/pending); missed=0; \

@@ -36,9 +36,12 @@ foreach inst $srams {
 # nets of 100 to 220 um that the builder left (61 of them in run R9c) came 13 to 20 ps slower
 # each than estimated, which was most of the 29 ps of skew that routing added.
 set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] spares.tcl]
+set spares [set_aside_spares]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -distance_between_buffers 50 {*}[run_hook tree_limits]
+restore_spares $spares
 report_cts -out_file $report_dir/cts.rpt
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

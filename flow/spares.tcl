@@ -182,3 +182,58 @@ proc place_spare_groups {width height sram_top gap_west gap_east} {
   }
   puts "SPARE $group groups ([expr {2 * $channels}] in $channels SRAM channels), $count cells, fixed"
 }
+
+# SET ASIDE DURING THE TREE BUILD
+# With the spare groups in place the tree builder made half as many leaf buffers again (2,215
+# against 1,520 on the same placement, runs R20 and Y1), mostly of BUFx6f in place of BUFx12f,
+# which cost 1.24 mW of clock power. It does the same with any fixed cells there, so the groups
+# are taken out for the build and put back as they were, before the tree's buffers are
+# legalised around them.
+proc set_aside_spares {} {
+  set block [ord::get_db_block]
+  set records {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
+    }
+    lassign [$inst getLocation] x y
+    lappend records [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] $pins]
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} { lappend nets $net }
+  }
+  foreach item $nets { $item setDoNotTouch 0 }
+  foreach record $records {
+    set inst [$block findInst [lindex $record 0]]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets { odb::dbNet_destroy $net }
+  puts "SPARE [llength $records] cells set aside for the tree build"
+  return $records
+}
+
+proc restore_spares {records} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set made {}
+  foreach record $records {
+    lassign $record name master x y orient pins
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    foreach {pin net_name} $pins {
+      if {![dict exists $made $net_name]} { dict set made $net_name [odb::dbNet_create $block $net_name] }
+      [$inst findITerm $pin] connect [dict get $made $net_name]
+    }
+    $inst setDoNotTouch 1
+  }
+  dict for {net_name net} $made { $net setDoNotTouch 1 }
+  global_connect
+  puts "SPARE [llength $records] cells put back in place"
+}
