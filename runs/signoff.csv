@@ -1,19 +1,19 @@
 name,figure,value
 trc,bench_records_per_cycle,1
 trc,bench_stall_low_buffer_cycles,0
-trc,cell_area_um2,13415.2
+trc,cell_area_um2,13512.8
 trc,core_area_um2,49268.7
 trc,die_area_um2,49268.7
 trc,excepted_endpoints,2264
-trc,exceptions,28
-trc,hold_slack_ns,0.005512
+trc,exceptions,27
+trc,hold_slack_ns,0.006849
 trc,max_delays_ns,15.9397
 trc,period_ns,0.689655
-trc,power_mw,108.735
-trc,setup_slack_ns,0.02143
+trc,power_mw,109.106
+trc,setup_slack_ns,0.026983
 trc,synth_cells,58833
-trc,timed_endpoints,78644
-trc,wire_length_um,1.18204e+06
+trc,timed_endpoints,97775
+trc,wire_length_um,1.17702e+06
 trc_eco1,bench_records_per_cycle,1
 trc_eco1,bench_stall_low_buffer_cycles,0
 trc_eco1,cell_area_um2,13419.9
