@@ -12,9 +12,9 @@ the cluster's register ring. The cluster places one instance in the strip betwee
 all, and every instance is the same hardened block (level ``trc``, cell ``trc_top``) with no strap. These notes give
 what the cluster owner needs to drop the block in. The port behaviour is specified in the interface specification.
 
-These notes describe release 2.0 (run R16, sign-off run SO10). Its abstract, pins and reserved tracks are those of
-releases 1.0 and 1.1, so the pin and abstract figures of run R15 below still hold. What changed for the cluster is
-listed in section Release 2.0.
+These notes describe release 2.1 (run R21, sign-off run SO12). Its abstract, pins and reserved tracks are those of
+releases 1.0, 1.1 and 2.0, so the pin and abstract figures of run R15 below still hold. What changed for the cluster
+is listed in sections Release 2.0 and Release 2.1.
 
 
 Placement
@@ -267,8 +267,15 @@ Scan
 ====
 
 The block has 16 scan chains of 1,180 flops, none inverting, with 2 lockup latches where chains cross clock domains
-(run R16; 1,176 or 1,177 in release 1.0). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 100 MHz with all three clock pins
-driven in phase and ``scan_en`` at 1.
+(run R21; 1,176 or 1,177 in release 1.0). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 100 MHz
+with all three clock pins driven in phase and ``scan_en`` at 1. The 106 spare flops are on no chain.
+
+From release 2.1 the shift mode times ``scan_en``, with the scan port budget (4 ns after the mean clock arrival at
+the registers at most, and at it at least), so the cluster's scan enable tree may take up to 4 ns. The capture paths
+are timed at 10 ns with the three clocks pulsed together, so the tester may pulse them together or one at a time.
+The shift constraints assume that the tester holds the functional inputs steady through shift, sets them at least
+a tester cycle before each capture pulse and holds them past it, and strobes the functional outputs before the
+pulse, and they bound those ports by one tester cycle.
 
 
 Register ring addressing
@@ -470,3 +477,36 @@ What changes for the cluster:
 
 What does not change: the ports, pin shapes and pin order, the outline and the reserved tracks, the placement
 rule and the keep-out in the gap between copies, the IR feed points and the SDC.
+
+
+Release 2.1
+===========
+
+Release 2.1 lays out release 2.0's RTL again with spare cells for metal-only changes and with ``scan_en`` timed in
+the shift mode (runs R21 and SO12). Placed copies of release 2.0 take it with no change to the cluster's floorplan.
+``make views-compare`` finds every pin, the outline and every reserved track of release 2.0's abstract, read from
+its commit, kept, and the abutment, edge access and rules checks pass on the new abstract.
+
+What changes for the cluster:
+
+- The block holds 73 groups of spare cells, 908 cells in all (about 1% of its cells), fixed before placement and
+  listed in ``views/trc_top_spares.csv`` with group, instance, cell, place and orientation, and for each group the
+  nearest free core_clk leaf and the nearest core_clk flop on a chain. A fix found after the base layers are frozen
+  can take them by a change of V1 and M2 to M7 in every copy (plan, ECO capacity). The spares are not part of the
+  function and count in no size figure of the function.
+- The shift timing models now carry ``scan_en`` as a timed input, with setup and hold against the three clocks at
+  10 ns, so the cluster's scan tree can be timed to it. The functional models keep ``scan_en`` without an arc, as
+  the functional mode holds it at 0.
+- The timing models are rebuilt from R21, whose tree and repair are new. The clock insertion delay on core_clk at
+  SS moves from 318.3 to 366.6 ps (release 2.0) to 322.2 to 371.0 ps (skew 48.8 ps).
+- Power per copy at TT is 109.11 mW on the workload run (run SO12) (108.74 mW in release 2.0). The workload writes 4.91
+  trace bytes per core cycle (not 0.98, as release 2.0's notes gave). The bench run that writes the most rows per
+  cycle is ``+test=waypoints +seed=2``, 8.61 bytes per core cycle over the whole run, at the ATB side's drain rate
+  of 8.83 bytes, which takes 109.41 mW (``make power-peak``, run PK3), so the cluster's power budget can take
+  about 109.41 mW per copy at full trace traffic, 60 mW of it sign-off's allowance for the SRAMs. These are
+  estimates, as the SRAM's only view is typical.
+- The scan chains keep 1,180 flops each, in a new order, so a test program takes the chain table of release 2.1.
+
+What does not change: the ports, pin shapes and pin order, the outline, the reserved tracks, the placement rule and
+the keep-out in the gap between copies, the IR feed points and the functional SDC.
+

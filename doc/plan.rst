@@ -723,8 +723,8 @@ The flow marks every spare and its tie nets dont_touch, so a change first clears
   clock pins and is driven from the clock port through buffers and inverters alone, not behind a clock gate. Its
   new wire may then route on M2 to M4 under the clock-net rule. A net that feeds only buffers and gates is above
   the last level, and a leaf behind a clock gate is gated by another enable, so neither serves. The nearest free
-  leaf's clock pin is 8.4 um from a logic group's centre in the median, and over 20 um for six groups, up to
-  61.7 um (spare list of run R20, distances along the axes).
+  leaf's clock pin is 8.3 um from a logic group's centre in the median, and over 20 um for six groups, up to
+  61.3 um (spare list of run R21, distances along the axes).
   One load on a short wire changes the leaf's arrival by about a picosecond, but 54 um of new wire adds about 9 fF,
   which slows a ``BUFx6f`` leaf driver by about 9 ps, so the change's own sign-off measures the skew again. The D
   path gets hold repair from the group's delay cell.

@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something. Figures are at the SS corner, with ideal clocks
 up to placement and extracted wires from R3 on, unless the row says otherwise. Hold is the
 worst hold slack at FF. Area is the placed standard-cell area, without the SRAMs. Stages not
-reached are left empty. ``signoff.csv`` holds the figures of run SO10 for sign-off's record
-check (release 2.0), and those of ESO1 under ``trc_eco1`` for release 1.1's ECO, written by
+reached are left empty. ``signoff.csv`` holds the figures of run SO12 for sign-off's record
+check (release 2.1), and those of ESO1 under ``trc_eco1`` for release 1.1's ECO, written by
 ``signoff run --record``.
 
 .. list-table::
@@ -744,3 +744,123 @@ check (release 2.0), and those of ESO1 under ``trc_eco1`` for release 1.1's ECO,
      - 0 (drc deck)
      - SIGNOFF PASS as a release run, 30 checks, nothing left out, record 17 of 17
      - `power.rst <power.rst>`_
+   * - R17
+     - release 2.0's flow with 53 spare groups fixed at the floorplan (de4dacd's flow without the channel groups)
+     - final
+     - +14.1
+     - 0
+     - +8.0
+     - 12 (route 2)
+     - 0
+     - 82,512 cells, 848 spares
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - GR1 to GR9
+     - R17's floorplan, one placement change each for the global-route overflow (regions, density limits, routability-driven placement, more congestion rounds)
+     - global route
+     - -135.2 to -61.9 (repair stage)
+     - 
+     - 
+     - 12 to 580
+     - 
+     - 
+     - `release_2_1.rst <release_2_1.rst>`_, maps congestion_gr*.png
+   * - R18
+     - R17 with one channel group in each SRAM pin channel
+     - final
+     - +16.1
+     - 0
+     - +8.0
+     - 7 (route 2)
+     - 0
+     - 83,055 cells, 878 spares
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - R19
+     - R18 with ``scan_en`` timed in shift
+     - final
+     - +12.0
+     - 0
+     - +8.0
+     - 7 (route 7)
+     - 0
+     - 83,334 cells
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - R20
+     - two channel groups in each channel, e0ebff8's constraints
+     - final
+     - +14.3
+     - 0
+     - +6.8
+     - 12 (route 7)
+     - 0
+     - 81,417 cells, 908 spares
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - SO11
+     - R20 with 34e04af's configuration, ``signoff run --record``
+     - sign-off
+     - +23.0
+     - 0
+     - +7.0
+     - 
+     - 0 (drc deck)
+     - SIGNOFF FAIL: crossings (shift mode unlisted) and power 110.11 mW over the 110 mW goal
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - SO11b
+     - R20 with 3587b2d's configuration, crossings alone
+     - sign-off (crossings)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - crossings pass, 17 of 17 items
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - Y1 to Y6
+     - R20's placed database, the clock tree rebuilt with the spares removed, unmarked, unfixed or set aside
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,136 to 2,876 tree buffers
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - R21
+     - d0901fc, spares set aside for the tree build
+     - final
+     - +18.5
+     - 0
+     - +7.9
+     - 4 (route 3)
+     - 0
+     - 81,533 cells, 908 spares, 2,250 tree buffers
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - SO12
+     - R21 with 194f3b6's configuration, ``signoff run --record``
+     - sign-off
+     - +27.0
+     - 0
+     - +6.8
+     - 
+     - 0 (drc deck)
+     - SIGNOFF PASS, 28 checks (the lock not compared in the copy), power 109.11 mW against the 110 mW goal
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - PA4
+     - ``make sram-activity``, rows and bytes per cycle of every bench run
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - workload 4.91, waypoints 8.61 bytes per cycle
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - PK1 to PK3
+     - ``signoff/trc_peak.toml`` on R16, R20 and R21, power alone
+     - sign-off (power)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 109.18, 110.29 and 109.41 mW
+     - `release_2_1.rst <release_2_1.rst>`_
