@@ -593,7 +593,7 @@ a check or the constraints.
      - Each channel gets two channel groups of two delay cells and a tie cell, and the spare check now judges the
        channels against the 20 um limit. An unused input joins a used input of its gate. The area follows the
        layout.
-     - ``scripts/spare_check.py`` on the placed and final layouts (run R20)
+     - ``scripts/spare_check.py`` on the placed and final layouts (runs R20 and R21)
 
 The reviewer also worked, and found holding: a spare flop on the free leaf ``clknet_leaf_196_core_clk`` (3.2 um
 away, 7 sinks) moves that leaf by about 1.1 ps and keeps the skew at 47.3 ps; group 48 on its free leaf 54 um away

@@ -548,6 +548,11 @@ about 79 mW.
 Release 2.0 measured 108.74 mW on the workload run (SO10), 7.49 mW of it in the macros' own view, and 77.68 mW
 with tracing off (IDLE2), of which 60 mW is the allowance and 2.58 mW the macros' leakage.
 
+Release 2.1 tightens the target to at most 110 mW on the workload run: release 2.0's 108.74 mW and about 1% for the
+spare cells' leakage and a new placement and tree. It measured 109.11 mW (SO12). The bench run that writes the most
+rows per cycle (``+test=waypoints +seed=2``, 8.61 bytes per core cycle) took 109.41 mW (PK3), which the integration
+notes give as the estimate for the cluster's power budget.
+
 The IR check keeps the specification's 3 mW for every SRAM, so the drop that sign-off gives is still an upper bound.
 
 Power grid

@@ -864,3 +864,23 @@ check (release 2.1), and those of ESO1 under ``trc_eco1`` for release 1.1's ECO,
      - 
      - 109.18, 110.29 and 109.41 mW
      - `release_2_1.rst <release_2_1.rst>`_
+   * - REL7
+     - 3393a43, fresh clone not pulled forward, empty build folder, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+     - sign-off (release)
+     - +27.0
+     - 0
+     - +6.8
+     - 4 (route 3)
+     - 0 (drc deck)
+     - SIGNOFF PASS as a release run, 30 checks, nothing left out, SO12's record compared (17 of 17 equal), R21's DEF rebuilt byte for byte
+     - `release_2_1.rst <release_2_1.rst>`_
+   * - CI4
+     - 3393a43, another clean clone, empty home folder, ``.ci/run`` with ``THREADS=4`` beside REL7
+     - CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18 of 18 steps passed, 1,883 s of steps
+     - `release_2_1.rst <release_2_1.rst>`_

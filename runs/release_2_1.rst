@@ -3,9 +3,9 @@ Release 2.1
 
 Release 2.1 lays out the frozen RTL of release 2.0 again with spare cells for metal-only changes, times the
 transition of ``scan_en`` in the shift mode, and tries to bring the global route to zero overflow. The outline,
-ports, pin shapes, pin order and reserved tracks are release 2.0's. Runs R17 to R20 are the flow at full size
+ports, pin shapes, pin order and reserved tracks are release 2.0's. Runs R17 to R21 are the flow at full size
 (``make final`` with ``THREADS=8``, about 10 minutes each), the GR runs are placements judged at the global route of
-the repair stage, and SO11 is the whole sign-off run of R20, the release layout.
+the repair stage, SO11 and SO12 are whole sign-off runs of R20 and R21, and R21 is the release layout.
 
 Spare cells (run R17)
 ---------------------
@@ -149,17 +149,17 @@ Each attempt moved the one-track overflows or made them worse. Freed by a region
 the limit pushed out went into the same two bands, and the row stage drawn to the gap took the bus's turn into the
 gap's west corner with it. The placement that the placer finds unaided, with the row stage at the east end, gives
 the least demand on these cuts of all that we tried. Release 2.0's placement settings are kept, and the overflow
-stays in ``signoff/pending`` with R20's figures (below). Detailed routing ends with no violation in every run of the table
+stays in ``signoff/pending`` with R21's figures (below). Detailed routing ends with no violation in every run of the table
 that was routed (R16, R17 and R18).
 
-Channel groups and the release layout (runs R18 to R20)
+Channel groups (runs R18 to R20)
 --------------------------------------------------------
 
 The review of the spare plan (design review, Release 2.1, H8) found the SRAM pin channels' hold cells up to 54.7 um
 from a group. R18 added one channel group (two ``HB1xp67`` and a tie cell) in each channel at half the SRAM height,
 which left the channels' ends 20.8 um away, over the 20 um limit. R19 was R18 with the new shift constraints. R20
 has two channel groups in each channel, at a quarter and three quarters of the SRAM height, and the new shift
-constraints, and is the release layout.
+constraints. R21 (below) is R20 with one change to the clock tree step.
 
 .. code-block:: text
 
@@ -358,3 +358,23 @@ The power is 0.37 mW over release 2.0's, within the goal of 110 mW. The timed en
 ``scan_en`` paths of the shift mode, and the exceptions fell by the case analysis that the shift mode no longer
 has. The record figures of SO12 are in ``runs/signoff.csv``.
 
+Release runs (REL7, CI4)
+------------------------
+
+Release 2.1 is commit 3393a43. A fresh clone of it, not pulled forward, with an empty build folder, ran ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--release`` (run REL7). The flow rebuilt R21, and the routed DEF and the final skew
+report are the same files byte for byte as R21's. Every project check that the target runs passed, and sign-off,
+with the release bars, ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS trc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures are SO12's: 109.11 mW, setup +27.0 ps, hold +6.8 ps. Another clean clone ran the CI steps with an empty
+home folder and ``THREADS=4``, beside REL7 (run CI4): 18 of 18 steps passed in 1,883 s of steps.
+
+Not run for release 2.1: the tracing-off power (release 2.0's IDLE2), and a scan shift simulation through a
+chain that a taken spare flop has joined (the taken case of the spare checks is structural only).
