@@ -34,7 +34,7 @@ define equiv_check
 	  exit $$status
 endef
 
-.PHONY: equiv-synth equiv-place equiv-final
+.PHONY: equiv-synth equiv-place equiv-final equiv-netlist
 
 equiv-synth: $(BUILD)/synth/trc_top.v
 	$(call equiv_check,synth,$<,)
@@ -47,3 +47,8 @@ equiv-place: $(BUILD)/place/trc_top.odb
 # check never starts the layout stages. CI runs it after make final.
 equiv-final: $(BUILD)/final/trc_top.v
 	$(call equiv_check,final,$<,scan_out)
+
+# A layout netlist named by EQUIV_NETLIST, against the RTL and the synthesis stages of the build
+# folder given as BUILD (an ECO's own, with its patched RTL as RTL).
+equiv-netlist:
+	$(call equiv_check,netlist,$(EQUIV_NETLIST),scan_out)
