@@ -11,6 +11,7 @@ CHECKS_DEF ?= $(BUILD)/place/trc_top.def
 CHECKS_NETLIST ?= $(BUILD)/place/trc_top.v
 CHECKS_TIMEOUT_S ?= 300
 CHECKS_SEED ?= 1
+SCAN_CHAIN_ARGS ?=
 CELL_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v
 CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))
@@ -40,7 +41,7 @@ xprop: $(RTL) $(CELL_MODELS) tests/xprop/trc_xprop_tb.sv
 # SCAN SHIFT
 $(CHECKS_BUILD)/scan/trc_scan_chains.svh: $(CHECKS_DEF) scripts/scan_chains.py scripts/def_parse.py
 	@mkdir -p $(@D)
-	@timeout $(CHECKS_TIMEOUT_S) python3 scripts/scan_chains.py $(CHECKS_DEF) --list $(@D)/chains.txt --include $@.new \
+	@timeout $(CHECKS_TIMEOUT_S) python3 scripts/scan_chains.py $(CHECKS_DEF) $(SCAN_CHAIN_ARGS) --list $(@D)/chains.txt --include $@.new \
 	  > $(@D)/chains.log 2>&1 || { cat $(@D)/chains.log; rm -f $@.new; exit 1; }
 	@tail -n 2 $(@D)/chains.log
 	@mv $@.new $@
