@@ -9,10 +9,11 @@ import sys
 
 from def_parse import DefError, unescape
 from defread import kit_lefs, lef_sizes
-from scan_chains import SCAN_FLOP, trace
+from scan_chains import SCAN_FLOP, taken_spares, trace
 from spare_check import Layout, group_boxes, kind_of, spares_of
 
 CLOCK = 'core_clk'
+RING_CLOCK = 'ring_clk'
 BUFFER = re.compile(r'^(BUF|HB|CKINV|INV)\w*_ASAP7')
 CLOCK_GATE = re.compile(r'^ICGx')
 REGISTER = re.compile(r'^(SDF|DFF|ASYNC_DFF|DLL)')
@@ -27,13 +28,13 @@ def clock_pin(master):
     return None
 
 
-def clock_tree(layout, through_gates):
+def clock_tree(layout, through_gates, clock=CLOCK):
     """Every net reached from the clock port through buffers and inverters, and through clock gates if asked,
     as net -> (driver, driver cell)."""
-    port = next((net for net, terminals in layout.nets.items() if ('PIN', CLOCK) in terminals), None)
+    port = next((net for net, terminals in layout.nets.items() if ('PIN', clock) in terminals), None)
     if port is None:
         return {}
-    drivers = {port: (CLOCK, 'port')}
+    drivers = {port: (clock, 'port')}
     pending = [port]
     while pending:
         net = pending.pop()
@@ -93,6 +94,8 @@ def main():
     parser = argparse.ArgumentParser(description='spare cells of the final layout as a table')
     parser.add_argument('def_file')
     parser.add_argument('-o', '--output', required=True, help='CSV file to write')
+    parser.add_argument('--taken', help='list of spares taken by a metal-only change, one instance a line, '
+                        'which adds the column taken')
     args = parser.parse_args()
 
     if not os.environ.get('FLOW_HOME'):
@@ -110,18 +113,36 @@ def main():
     if problem:
         print(f'SPARE LIST FAIL {args.def_file}: {problem}')
         return 1
+    taken = set()
+    if args.taken:
+        try:
+            taken = taken_spares(args.taken)
+        except OSError as error:
+            print(f'SPARE LIST FAIL {args.taken} cannot be read: {error}')
+            return 1
+        strangers = sorted(taken - set(spares))
+        if strangers:
+            print(f'SPARE LIST FAIL {len(strangers)} names in {args.taken} are no spares of the layout, '
+                  f'first {strangers[0]}')
+            return 1
 
     # CLOCK LEAVES AND CHAIN FLOPS
-    # A free leaf is a net of the ungated tree with register clock pins on it. The chain flop may sit
-    # behind a clock gate, because a chain cut needs only the clock domain.
-    drivers = clock_tree(layout, through_gates=False)
-    leaves = registers_on(layout, drivers)
+    # A free leaf is a net of the ungated tree with register clock pins on it. Spare cells do not count as
+    # registers, so a taken spare clocked from a leaf or from its own spare gate leaves the leaves as they were.
+    # The chain flop may sit behind a clock gate, because a chain cut needs only the clock domain.
+    drivers = {}
+    leaves = {}
+    for clock in (CLOCK, RING_CLOCK):
+        drivers[clock] = clock_tree(layout, through_gates=False, clock=clock)
+        leaves[clock] = registers_on(layout, drivers[clock])
+        if not leaves[clock]:
+            print(f'SPARE LIST FAIL {args.def_file}: no register on a free {clock} leaf')
+            return 1
     chain_of = chains_of(layout)
     domain = registers_on(layout, clock_tree(layout, through_gates=True))
     chain_flops = [item for item in domain if item[0] in chain_of and SCAN_FLOP.match(layout.cells[item[0]]['master'])]
-    if not leaves or not chain_flops:
-        print(f'SPARE LIST FAIL {args.def_file}: no register on a free {CLOCK} leaf' if not leaves else
-              f'SPARE LIST FAIL {args.def_file}: no {CLOCK} flop on a scan chain')
+    if not chain_flops:
+        print(f'SPARE LIST FAIL {args.def_file}: no {CLOCK} flop on a scan chain')
         return 1
 
     groups = collections.defaultdict(dict)
@@ -131,19 +152,21 @@ def main():
     details = {}
     for group, box in boxes.items():
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-        leaf = nearest(centre, leaves)
+        details[group] = {}
+        for clock in (CLOCK, RING_CLOCK):
+            leaf = nearest(centre, leaves[clock])
+            driver, driver_cell = drivers[clock][leaf[1]]
+            details[group][clock] = [unescape(leaf[1]), unescape(driver), driver_cell, distance(layout, centre, leaf)]
         flop = nearest(centre, chain_flops)
-        driver, driver_cell = drivers[leaf[1]]
-        details[group] = dict(
-            leaf=[unescape(leaf[1]), unescape(driver), driver_cell, distance(layout, centre, leaf)],
-            flop=[unescape(flop[0]), chain_of[flop[0]], distance(layout, centre, flop)])
+        details[group]['flop'] = [unescape(flop[0]), chain_of[flop[0]], distance(layout, centre, flop)]
 
     rows = []
     for name, (group, _, _) in spares.items():
         cell = layout.cells[name]
         x, y = cell['place']
         rows.append([group, kind_of(groups[group]), name, cell['master'], f'{layout.um(x):.3f}', f'{layout.um(y):.3f}',
-                     cell['orient']] + details[group]['leaf'] + details[group]['flop'])
+                     cell['orient']] + details[group][CLOCK] + details[group]['flop'] + details[group][RING_CLOCK]
+                    + (['yes' if name in taken else 'no'] if args.taken else []))
     rows.sort()
 
     # Written to a temporary file first to avoid leaving half a table after a failed run.
@@ -153,20 +176,25 @@ def main():
         writer = csv.writer(handle, lineterminator='\n')
         writer.writerow(['group', 'kind', 'instance', 'cell', 'x_um', 'y_um', 'orientation',
                          'free_leaf_net', 'leaf_driver', 'leaf_driver_cell', 'leaf_distance_um',
-                         'chain_flop', 'chain', 'chain_flop_distance_um'])
+                         'chain_flop', 'chain', 'chain_flop_distance_um',
+                         'ring_clk_leaf_net', 'ring_clk_leaf_driver', 'ring_clk_leaf_driver_cell',
+                         'ring_clk_leaf_distance_um'] + (['taken'] if args.taken else []))
         writer.writerows(rows)
     os.replace(temporary, args.output)
 
     kinds = collections.Counter(kind_of(members) for members in groups.values())
     print(f'SPARE LIST {len(rows)} spare cells of {len(groups)} groups ({kinds["logic"]} logic, '
-          f'{kinds["channel"]} channel) written to {args.output}')
+          f'{kinds["channel"]} channel) written to {args.output}'
+          + (f', {len(taken)} of them taken' if args.taken else ''))
 
     # Only the logic groups hold flops and a clock gate to clock.
-    spread = [float(details[group]['leaf'][3]) for group in details if kind_of(groups[group]) == 'logic']
-    if spread:
-        print(f'SPARE LIST nearest free {CLOCK} leaf {statistics.median(spread):.1f} um from a logic group centre in '
-              f'the median, {max(spread):.1f} um at most, over 20 um for {sum(value > 20 for value in spread)} groups '
-              f'({len(leaves)} register clock pins on {len({leaf[1] for leaf in leaves})} free leaves)')
+    for clock in (CLOCK, RING_CLOCK):
+        spread = [float(details[group][clock][3]) for group in details if kind_of(groups[group]) == 'logic']
+        if spread:
+            print(f'SPARE LIST nearest free {clock} leaf {statistics.median(spread):.1f} um from a logic group centre '
+                  f'in the median, {max(spread):.1f} um at most, over 20 um for {sum(value > 20 for value in spread)} '
+                  f'groups ({len(leaves[clock])} register clock pins on {len({leaf[1] for leaf in leaves[clock]})} '
+                  f'free leaves)')
     return 0
 
 
