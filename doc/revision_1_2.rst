@@ -59,8 +59,19 @@ it, as for STALLS.
 Both flags travel to the ring domain in the core status snapshot with ENABLED, STALLED, CORE_CONFIGURED, STALLS
 and the level, so STATUS, STALLS_LO and LEVEL_LO of one snapshot come from one core cycle. STATUS shows the last
 snapshot that reached the ring domain, with the timing that section Stall counter of the interface specification
-gives for STALLS_LO. A flag that is set by a cycle of a stall is therefore seen in STATUS within the same lag as the
-count of that cycle in STALLS_LO.
+gives for STALLS_LO. A flag that is set by a cycle of a stall is therefore seen in STATUS no later than the count of
+that cycle is seen in STALLS_LO.
+
+The flags do not follow from STALLS, nor STALLS from the flags. STALLS counts cycles in which ``retire_stall`` is
+high, and ``retire_stall`` follows a condition one edge later and also rises for reasons of its own, so a snapshot
+may hold a flag at 1 with STALLS at 0, or the reverse:
+
+- A condition in the last cycle with the core copy of ENABLE at 1 sets its flag, and the stall that follows it is
+  not counted, because the copy is 0 by then. The flag stays 1 and STALLS stays 0.
+- A snapshot taken at the edge after the first cycle of a condition holds the flag at 1 and the stall not yet
+  counted.
+- After a core reset with ENABLE at 1, STALLS counts the two cycles of the configuration stall (interface
+  specification, section Resets), and both flags stay 0.
 
 Resets
 ------
@@ -69,13 +80,13 @@ Resets
   and the local reset are cleared with it. No snapshot is sent while the core domain is in reset, so during the
   reset, and until the first snapshot after it arrives, STATUS keeps showing the flags of the last snapshot from
   before the reset. That first snapshot arrives within 100 ns of the release and shows both flags at 0, because
-  the record queue and the trace buffer are empty after the reset and neither condition can hold before it
-  arrives.
+  the status word is captured while the core copy of ENABLE is still 0, so no condition can have set a flag.
 - ``atb_rst_n`` alone: the flags keep their values. The trace restart empties the queue and the buffer, so the
   conditions end, and a flag that was set stays set.
 - ``ring_rst_n`` alone: the snapshot is cleared, so STATUS reads 0 in bits 5 and 6 until the first snapshot after
-  the reset arrives. The flags themselves, in the core domain, are not cleared. If tracing was enabled, the copy of
-  the reset values sets the core copy of ENABLE to 0, and the flags then keep the values that they had.
+  the reset arrives. The flags themselves, in the core domain, are not cleared. If tracing was enabled, a condition
+  can still set a flag until the copy of the reset values sets the core copy of ENABLE to 0, and the flags then
+  keep their values.
 
 Requests that meet
 ------------------
@@ -130,7 +141,7 @@ handshake and the same qualified-data scheme as STALLS.
 Metal-only change
 =================
 
-Release 2.1's routed database holds 73 groups of spare cells (plan, section ECO capacity). The change takes 24
+Release 2.1's routed database holds 73 groups of spare cells (plan, section ECO capacity). The change takes 25
 spare cells of eight groups where they stand, and every connection is made by rewiring V1 and M2 to M7. No cell is
 added, removed, moved or resized, the fill stays, and M1, M8, M9 and the supply grid do not change.
 
@@ -138,8 +149,8 @@ Logic
 -----
 
 The synthesized netlist of release 2.1 has no net for the two conditions alone, since synthesis merged them into
-the stall flop's D input. The cones below take the nearest nets that carry them. Each new flop stores the value
-named, and its ``QN`` gives the complement.
+the stall flop's D input. The cones below take the nearest nets that carry them. Each new flop stores its bit true,
+as the RTL's register does, so that the equivalence checks pair the two, and its ``QN`` gives the complement.
 
 ==========================  ======================================================================================
 Net (release 2.1)           Meaning
@@ -148,7 +159,7 @@ Net (release 2.1)           Meaning
 ``_3351_``                  the trace buffer's condition at the west edge, ``level_high``
 ``net1909``, ``net1910``    the core copy of ENABLE in the middle and at the west edge
 ``u_cfg._169_``             the clear of STALLS (core reset, or ENABLE rising in the copy)
-``net493``, ``u_cfg._055_`` ``u_cfg.ring_rst_q`` and its complement
+``net493``                  ``u_cfg.ring_rst_q``
 ``u_ring._006_``            low for address 0x08 (STATUS)
 ``_3327_``                  low in the ring cycle in which a read is served
 ``u_ring._070_``            complement of bit 5 of the outgoing ring byte, ahead of its inverter ``u_ring._144_``
@@ -192,15 +203,15 @@ Net (release 2.1)           Meaning
    * - ``spare_0_inv0``, ``spare_0_flop0``
      - status word, queue bit
      - D = INV(QUEUE flag QN), on ``clknet_leaf_0_u_cfg__087_`` (``u_core_status_gate``)
-   * - ``spare_0_flop1``
-     - status word, buffer bit (stored inverted)
-     - D = BUFFER flag QN, on the same leaf
+   * - ``spare_0_inv1``, ``spare_0_flop1``
+     - status word, buffer bit
+     - D = INV(BUFFER flag QN), on the same leaf
    * - ``spare_15_nor1``, ``spare_15_flop0``
      - snapshot, queue bit
      - D = NOR2(``net493``, status QN), on ``clknet_leaf_2_u_cfg__086_`` (``u_core_snapshot_gate``)
-   * - ``spare_15_nand0``, ``spare_15_flop1``
-     - snapshot, buffer bit (stored inverted)
-     - D = NAND2(``u_cfg._055_``, status QN), on the same leaf
+   * - ``spare_0_nor0``, ``spare_15_flop1``
+     - snapshot, buffer bit
+     - D = NOR2(``net493``, status QN), on the same leaf
    * - ``spare_15_nor0``, ``spare_15_inv0``
      - STATUS read select and its complement
      - NOR2(``_3327_``, ``u_ring._006_``)
@@ -208,9 +219,9 @@ Net (release 2.1)           Meaning
      - bit 5
      - OAI22(select low, snapshot QN, ``u_ring._070_``, ``u_ring._070_``) drives ``u_ring._071_`` in place of
        ``u_ring._144_``, whose output is left open
-   * - ``spare_15_inv1``, ``spare_15_aoi0``
+   * - ``spare_0_oai0``, ``spare_15_inv1``
      - bit 6
-     - AOI22(INV(``u_ring._072_``), INV(``u_ring._072_``), select, snapshot QN) into pin B of ``u_ring._146_``
+     - INV(OAI22(``u_ring._072_``, ``u_ring._072_``, select low, snapshot QN)) into pin B of ``u_ring._146_``
    * - ``spare_34_delay0``
      - scan hold
      - on the link into ``u_capture.g_lane[2].class_q[0]``, see below
@@ -226,7 +237,8 @@ sit within 40 um of it at the west edge. The queue's condition is formed in the 
 at about 515 ps, and three repeaters carry it 160 um west. Putting the flags in the middle instead gave the clear
 200 um of wire and missed setup by 223 ps, and one BUFx2 on the whole clear wire gave a 439 ps slew (both trial
 runs of the stage). The status word takes the flags 30 to 50 um away, the snapshot is a crossing from core_clk
-to ring_clk with no timing, and the read path into the ring node's output registers has the 10 ns ring cycle.
+to ring_clk bounded by the constraints' 689.7 ps maximum delay, and the read path into the ring node's output
+registers has the 10 ns ring cycle.
 
 New loads on release 2.1's nets are one gate input each. ``_3291_`` feeds ``retire_stall``, with 25 ps of setup
 slack in release 2.1's layout, and the NAND2 beside it adds about 1 fF.
@@ -234,7 +246,9 @@ slack in release 2.1's layout, and the NAND2 beside it adds about 1 fF.
 Scan chains
 -----------
 
-Each new flop follows a flop of its own clock net on a direct link, so no new link joins two clock branches.
+Each new flop follows a flop of its own clock net on a direct link, so the link into it stays on one clock net.
+The link out of it takes over the link of the flop before it, which may reach another clock branch, as the
+release's own link did.
 
 ==================  =====  ==================================================
 Flop                Chain  After
@@ -252,7 +266,14 @@ the block, each tail beside the next chain's head, so the surplus moves east by 
 three flops to the head of chain 1, chain 1 its last three to chain 2, chain 2 three to chain 3, chain 3 two to
 chain 4 and chain 4 one to chain 5. Each hand-over moves three pins (the scan_out path, the scan_in path and the
 link into the old head), and the links keep their buffers. Chains 0 to 5 then hold 1,181 flops and the others
-1,180. No chain gains a domain crossing, and every chain still ends on a core_clk flop.
+1,180. Chains 0 to 5 now hold an odd number of flops and invert, and the others do not (every link runs from
+``QN`` to ``SI``). No chain gains a domain crossing or a lockup latch, and no chain ends on a synchronizer's
+first stage.
+
+A hand-over moves only the part of the scan_out path that serves scan alone. The first trial moved the buffer
+after chain 4's last flop, which also drove lane 2's class bit 1 into the capture logic, so 17 registers would
+have read a queue field in its place (design review J1). The stage now stops at the first net of the
+path that has a functional load.
 
 The new link from chain 4's old tail into chain 5's old head missed hold by 3.3 ps at FF in the third trial, because
 the head's own hold buffer stays on the scan_in path. Group 34's delay cell goes into it, and that is the only
@@ -262,7 +283,7 @@ Routing
 -------
 
 The stage reads release 2.1's final database, makes the connections above with the database's own calls, removes
-the wires of every net whose pins changed (78 nets), and routes them again incrementally on M2 to M7 with the
+the wires of every net whose pins changed (79 nets), and routes them again incrementally on M2 to M7 with the
 clock trunks held to M5 to M7. The router may also move neighbours. The fill and every cell stay in place, and the
 stage fails if any cell was added, moved, resized or removed.
 
@@ -272,9 +293,11 @@ Targets
 
 The limits of the specification are unchanged, and the ECO has its own sign-off configuration
 (``signoff/trc_eco2.toml``) with the same locked limits. Its ``[frozen]`` table compares the ECO with release 2.1's
-routed block and keeps ports, pins, pin order, outline, placement, base layers and the clock trees, with M1, V7,
-M8, V8 and M9 named as layers that must not change. Its exceptions are the 24 taken spares, the six flops among
-them being the clock trees' new sinks.
+routed block and keeps ports, pins, pin order, outline, placement, base layers and the clock trees, with V7, M8, V8
+and M9 named as layers that must not change. M1 is not named, because the check counts the M1 enclosure of every
+new or removed V1 via as an M1 change (67 nets in the first run), although each enclosure lies inside its cell's M1
+pin. The project's GDS comparison (``make eco2-layers``) shows M1's geometry unchanged instead. The exceptions are
+the six taken flops, which are the clock trees' new sinks, since the 18 taken gates change no checked item.
 
 ==================  ========  =====================================================================
 Figure              Bound     Basis
@@ -283,10 +306,11 @@ cells added         0         a metal-only change
 cells removed       0
 cells moved         0
 cells resized       0
-nets rerouted       190       twice the estimate of 95: the 78 nets whose pins the edits change (new
-                              nets, nets of release 2.1 that gain or lose a pin, the spares' tie
-                              nets, the six clock leaves, the scan links and ``scan_en`` nets), and a
-                              fifth as many again for neighbours that the router moves
+nets rerouted       190       twice the estimate of 95: the 78 nets whose pins the trial runs' edits
+                              changed (new nets, nets of release 2.1 that gain or lose a pin, the
+                              spares' tie nets, four clock leaves, the scan links and ``scan_en``
+                              nets), and about a fifth as many again for neighbours that the router
+                              moves
 ==================  ========  =====================================================================
 
 These bounds were written before the first sign-off run of the ECO.

@@ -586,8 +586,9 @@ def picture_clock(args):
 
 
 def picture_eco(args):
-    """The changed layout's cells in grey, the cells that it adds in colour by clock domain, and the places of
-    the cells that it removed as frames. New flops are drawn larger, so that they show at the picture's scale."""
+    """The changed layout's cells in grey, the cells that it adds in colour, and the places of the cells that it
+    removed as frames. Taken spares of a metal-only change are ringed, and the wires of the nets whose pins it
+    moved are drawn. Marks are drawn larger than the cells, so that they show at the picture's scale."""
     design = Layout(args.def_file)
     before = Layout(args.before)
     picture = Picture(design)
@@ -619,9 +620,42 @@ def picture_eco(args):
     frame = picture.style(fill=0xe8e8e8, frame=0x303030, width=2)
     labels = picture.style(fill=0x202020)
     draw_srams(picture, labels, frame, size)
-    entries = [(kept, 'release 1.0 cells'), (added_flops, f'added flops and gates ({counts["flops"]})'),
-               (added_logic, f'added logic and buffers ({counts["logic"]})'),
-               (removed, f'removed cells ({counts["removed"]})')]
+    entries = [(kept, f'{args.label} cells')]
+    if counts['flops'] or counts['logic'] or counts['removed'] or not args.taken:
+        entries += [(added_flops, f'added flops and gates ({counts["flops"]})'),
+                    (added_logic, f'added logic and buffers ({counts["logic"]})'),
+                    (removed, f'removed cells ({counts["removed"]})')]
+
+    # Rewired nets, then the taken spares on top
+    if args.rerouted:
+        with open(args.rerouted) as handle:
+            names = {line.strip().replace('\\', '') for line in handle} - {''}
+        wire_layer = picture.style(frame=0x2060c0, width=2)
+        segments = 0
+        for wires in design.read_wires(names).values():
+            for layer, start, end in wires:
+                picture.line(wire_layer, start, end)
+                segments += 1
+        entries.append((wire_layer, f'nets rewired ({len(names)})'))
+        print(f'PICTURE {segments} wire segments of {len(names)} rewired nets')
+    if args.taken:
+        with open(args.taken) as handle:
+            taken = {line.split('#', 1)[0].strip() for line in handle} - {''}
+        missing = sorted(taken - set(design.cells))
+        if missing:
+            raise DefError(f'taken spares not in the layout: {" ".join(missing)}')
+        taken_flops = picture.style(frame=0xd62728, width=4, hollow=True)
+        taken_logic = picture.style(frame=0x101010, width=3, hollow=True)
+        ring = picture.um(args.mark)
+        flops = 0
+        for name in sorted(taken):
+            box = design.cells[name][1]
+            flop = design.is_sequential(name)
+            flops += flop
+            picture.box(taken_flops if flop else taken_logic, box.enlarged(ring, ring))
+        entries += [(taken_flops, f'taken spare flops ({flops})'),
+                    (taken_logic, f'taken spare gates ({len(taken) - flops})')]
+        print(f'PICTURE taken spares: {flops} flops and {len(taken) - flops} gates')
     picture.legend(labels, entries, die.left, die.bottom - size * 1.2, size, bar=50)
     picture.save(args.png, args.width)
     print(f'PICTURE added {counts["flops"]} flops and gates and {counts["logic"]} other cells, '
@@ -650,6 +684,9 @@ def main():
     eco.add_argument('png')
     eco.add_argument('--before', required=True, help='DEF of the layout before the change')
     eco.add_argument('--mark', type=float, default=2.0, help='side of the mark of an added or removed cell in um')
+    eco.add_argument('--label', default='release 1.0', help='name of the layout before the change, for the legend')
+    eco.add_argument('--taken', help='list of spares taken by a metal-only change, one instance a line')
+    eco.add_argument('--rerouted', help='list of the nets whose pins the change moved, one a line')
     args = parser.parse_args()
     try:
         {'units': picture_units, 'congestion': picture_congestion, 'clock': picture_clock,
