@@ -605,3 +605,82 @@ on the open spare outputs; ``scan_en`` hold at FF is at least +5.0 ps over 19,13
 clocks ends on an SRAM input, a clock gate enable or an asynchronous pin; the padded spares have their free sites;
 and the ``[frozen]`` table lets a spare taken in place through.
 
+
+
+Release 2.2
+===========
+
+Revision 1.2 and its metal-only ECO plan (the revision, the spares to take, their clocks and chain positions, the
+cones, and the ECO stage's script with a trial run of it on release 2.1's database) were reviewed before the
+release's layout, by a reviewer who had no part in them. The reviewer traced every tapped net in release 2.1's
+netlist, checked the new cones exhaustively from the cells' Liberty functions, compared the whole trial netlist
+with release 2.1's by random simulation at every register, clock gate and SRAM input, and read the trial's reports,
+but ran no flow stage, timing session or sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The hand-over of chain 4's last flop to chain 5 moved the whole scan_out path, whose first buffer
+       ``load_slew12130`` also drove lane 2's class bit 1 into the capture logic. In the trial netlist that buffer read
+       ``u_queue.g_lane[2].g_entry[4].fields_q[20]`` instead, so 17 registers and one clock-gate enable took a queue
+       field for the class bit (an indirect branch in lane 2 would have lost its waypoint). Setup read a new worst
+       path through it (+14.2 ps against release 2.1's +18.5).
+     - serious
+     - The stage moves only the part of the scan_out path that serves scan alone, from the first net after the last
+       one with a functional load, and checks that the walk ends on the chain's last flop.
+     - sign-off's equiv and rtl checks on the ECO (they found the trial's other fault, J6); the stage's setup back at
+       +18.5 ps
+   * - J2
+     - The equivalence checker did not conclude on the trial netlist (INCONCLUSIVE after 792 s, 318 registers without
+       partner), where release 2.1's netlist proves in about 15 s.
+     - serious
+     - Four further attempts on the corrected netlist, listed in the run record Release 2.2. None concludes, so the
+       miss stands in ``signoff/pending`` with its cause, and sign-off's equiv and rtl checks stand.
+     - ``make eco2-equiv``; sign-off's equiv and rtl checks
+   * - J3
+     - The revision let a reader take STALLS and the flags for one another. A condition only in the last cycle with
+       ENABLE at 1 sets a flag that STALLS never counts, a snapshot can hold a flag at 1 with STALLS at 0, and after
+       a core reset with ENABLE at 1 STALLS reads 2 with both flags at 0. The first snapshot after a core reset
+       shows 0 because the copy of ENABLE is still 0, not because the queue is empty.
+     - minor
+     - The revision states how the flags and STALLS relate, with the three cases, and "no later than" for the lag.
+     - the bench's run ``stall_causes``
+   * - J4
+     - Sentences that the layout contradicts: chains 0 to 5 now invert, chain 15 ends on an atb_clk flop, a new
+       flop's outgoing link may reach another clock branch, and the snapshot crossing has the constraints' maximum
+       delay and is timed for hold in the shift mode.
+     - minor
+     - The revision and the integration notes say so.
+     - the scan shift simulation on the ECO; sign-off's timing of the ECO
+   * - J5
+     - The bound on rerouted nets rested on the trial runs' own count (78) with a fifth added, and named six clock
+       leaves where four change.
+     - minor
+     - The basis names the count's source and the four leaves. The bound of 190 stays as written before the first
+       sign-off run.
+     - sign-off's frozen check (85 nets in the first run)
+   * - J6
+     - Two new flops stored the complement of their RTL registers (the buffer bit of the status word and of the
+       snapshot), so sign-off's equiv and rtl checks found no partner for them and failed ``u_ring.out_data_q[6]``.
+     - serious
+     - Every new flop stores its bit true. The buffer bit takes group 0's second inverter, NOR and OAI.
+     - sign-off's equiv and rtl checks on the ECO
+
+The reviewer also worked, and found holding: ``u_ring._006_`` is low for address 0x08 alone (all 128 addresses),
+``_3327_`` is low exactly in the cycle of a served read, ``!_3289_ | !_3291_`` equals a queue count of 5 or more and
+``_3351_`` a level of 1152 or more, ``net1909`` and ``net1910`` are the core copy of ENABLE and ``u_cfg._169_``
+exactly the STALLS clear; the six flops' D functions match the patch; bits 5 and 6 of the outgoing byte are release
+2.1's value ORed with the served STATUS read and the snapshot, that value is 0 under the select, and the other six
+bits are unchanged; a set and a clear never meet outside a core reset, where the clear wins; the enable edge, a core
+reset with a snapshot in flight, a STATUS read between STALLS_LO and STALLS_HI, a write to STATUS and a ring reset
+behave as the revision says; the new flops sit 3.9 to 14.8 um from their leaf drivers and the skew stays at 48.8 ps;
+every path through a taken spare meets hold by 7.2 ps or more; six chains of 1,181 flops and ten of 1,180, the
+lockup latches unchanged and no chain ending on a synchronizer's first stage; no trunk wire below M5 and no shape in
+a reserved track; and cells, supply wires, pins, blockages and vias of the DEF unchanged.

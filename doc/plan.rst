@@ -747,11 +747,12 @@ The flow marks every spare and its tie nets dont_touch, so a change first clears
   the buffer level above (about 27 ps earlier) four. The block's own 251 gates are upsized by the tree step to
   ``ICGx8DC`` and ``ICGx3``, which a metal-only change cannot do.
 - The change's own sign-off configuration has a ``[frozen]`` table on the routed block of this release that keeps
-  ``base_layers``, ``pins``, ``pin_order`` and ``outline``, with ``layers = ["M1"]`` since no signal wire of the
-  block is on M1, and lists under ``except``, with the reason, the taken spares and every register that is clocked
-  anew. ``clock_tree`` is kept with the same exceptions, since a flop on a leaf is an added sink. A metal-only
-  change keeps every cell in place, fill included, so its ECO script must not remove and place the fill again as
-  the flow's ECO stage does.
+  ``base_layers``, ``placement``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``, with ``layers`` naming
+  V7, M8, V8 and M9, and lists under ``except``, with the reason, every register that is clocked anew (a flop on a
+  leaf is an added sink). No signal wire of the block is on M1, but the frozen check counts the M1 enclosure of
+  every new or removed V1 via as an M1 change, although it lies inside the cell's M1 pin (release 2.2's first run),
+  so M1 is held by the layer-by-layer GDS comparison instead. A metal-only change keeps every cell in place, fill
+  included, so its ECO script must not remove and place the fill again as the flow's ECO stage does.
 - The floorplan, scan and spare checks take the change's list of taken spares (``--taken``), so that a taken spare
   flop counts on its chain and its new wires are not read as faults.
 

@@ -50,6 +50,13 @@ step scan make scan-sim
 step threshold-mix make vt
 step ir-sources make ir-sources-check
 
+# Release 2.2: the metal-only ECO on the routed block, its checks, layers and bench. The mutant runs,
+# the equivalence checker and the ECO's sign-off run are left to make eco2-signoff.
+step eco2 make eco2 eco2-gds THREADS="$threads"
+step eco2-checks make eco2-checks THREADS="$threads"
+step eco2-layers make eco2-layers THREADS="$threads"
+step eco2-bench make eco2-bench THREADS="$threads"
+
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi
