@@ -539,24 +539,20 @@ eco2-checks: $(ECO2)/trc_top.odb $(ECO2_SRC)/patched
 	python3 scripts/spare_check.py $(ECO2)/trc_top.def --placed $(BUILD)/place/trc_top.def --taken $(ECO2)/taken.txt
 	python3 scripts/sram_gate_check.py $(ECO2)/trc_top.def
 
-# The release's bench runs and the new runs of revision 1.2 on the patched copy
-ECO2_NEW_RUNS := stall_causes buffer_stall
-BENCH_ARGS_stall_causes := +test=stall_causes +seed=13
-BENCH_ARGS_buffer_stall := +test=buffer_stall +seed=14
-ECO2_BENCH_RUNS = $(BENCH_RUNS) $(ECO2_NEW_RUNS)
-ECO2_BENCH_VARS = BENCH_RTL="$(ECO2_RTL)" BENCH_LIST=$(ECO2_SRC)/bench.f BENCH_BUILD=$(ECO2)/bench \
-  BENCH_RUNS="$(ECO2_BENCH_RUNS)"
+# The release's twelve bench runs on the patched copy. Sign-off takes twelve runs at most, so the
+# stalls run also holds revision 1.2's two directed parts, each after a reset of all three domains.
+ECO2_BENCH_VARS = BENCH_RTL="$(ECO2_RTL)" BENCH_LIST=$(ECO2_SRC)/bench.f BENCH_BUILD=$(ECO2)/bench
 
 eco2-bench: $(ECO2_SRC)/patched
 	$(MAKE) --no-print-directory bench-verilator $(ECO2_BENCH_VARS)
 
-# Mutants of the revision 1.2 logic, each run against the new directed runs and the stalls run. It
-# builds the bench once for each of 27 mutants (about 25 minutes), so neither CI nor make signoff
-# runs it. A survivor passes only while signoff/pending lists it by name under eco2_mutants.
+# Mutants of the revision 1.2 logic, each run against the stalls run. It builds the bench once for
+# each of 27 mutants (about 25 minutes), so neither CI nor make signoff runs it. A survivor passes
+# only while signoff/pending lists it by name under eco2_mutants.
 eco2-mutants: $(ECO2_SRC)/patched scripts/mutant_run.py tests/cases/eco2/stall_cause_mutants.txt
 	python3 scripts/mutant_run.py --list tests/cases/eco2/stall_cause_mutants.txt --rtl $(ECO2_SRC) \
 	  --bench-list $(ECO2_SRC)/bench.f --cells $(BENCH_CELLS) --work $(ECO2)/mutants --threads $(THREADS) \
-	  $(foreach run,$(ECO2_NEW_RUNS) stalls,--run '$(run)=$(BENCH_ARGS_$(run))') > $(ECO2)/mutants.log 2>&1; \
+	  --run 'stalls=$(BENCH_ARGS_stalls)' > $(ECO2)/mutants.log 2>&1; \
 	  status=$$?; tail -n 32 $(ECO2)/mutants.log; \
 	  survivors=$$(awk '$$2 == "survived" { sub(/:$$/, "", $$1); print $$1 }' $(ECO2)/mutants.log | sort -u); \
 	  listed=$$(grep '^eco2_mutants ' signoff/pending); \

@@ -483,7 +483,7 @@
      if (failures == 0)
        $display("BENCH PASS");
      else
-@@ -2267,6 +2332,279 @@
+@@ -2267,6 +2332,303 @@
      check_stalls(0, 0, "after a core reset with ENABLE clear", value);
    endtask
  
@@ -760,10 +760,34 @@
 +    core_wait(300);
 +  endtask
 +
++  // Every domain reset together with the bench quiet, so the next part of a run starts as a run of its own.
++  task automatic restart_run();
++    core_mode = CORE_IDLE;
++    core_queue.delete();
++    ready_hold_low = 0;
++    ready_percent = 100;
++    core_wait(200);
++    apply_resets(1, 1, 1, RESET_MIN_NS, RESET_MIN_NS, RESET_MIN_NS);
++    queue_may_stall = 1;
++    buffer_may_stall = 1;
++    buffer_stall_certain = 0;
++    level_tracked = 0;
++    #(CONFIG_MARGIN_NS + SETTLE_NS);
++  endtask
++
++  // Stall count, then the causes of a stall
++  task automatic run_stalls_and_causes();
++    run_stalls();
++    restart_run();
++    run_stall_causes();
++    restart_run();
++    run_buffer_stall();
++  endtask
++
    // MAIN
    initial begin : main
      string text;
-@@ -2284,6 +2622,7 @@
+@@ -2284,6 +2646,7 @@
      ring_random = new(64'(seed) * 4 + 4);
      trace_checker = new();
      stall_model.core_period = core_period_ns;
@@ -771,10 +795,21 @@
      trace_checker.keep_history = test_name == "workload" || test_name == "directed";
      core_clk = 1'b0;
      atb_clk = 1'b0;
-@@ -2349,6 +2688,8 @@
+@@ -2295,7 +2658,7 @@
+       "workload": watchdog_ns = 80000.0;
+       "full": watchdog_ns = 80000.0;
+       "flush_release": watchdog_ns = 100000.0;
+-      "stalls": watchdog_ns = 150000.0;
++      "stalls": watchdog_ns = 200000.0;
+       default: watchdog_ns = 60000.0;
+     endcase
+     $display("run %s, seed %0d, core_clk %0.5f ns", test_name, seed, core_period_ns);
+@@ -2348,7 +2711,9 @@
+       "resets": run_resets();
        "directed": run_directed();
        "flush_release": run_flush_release();
-       "stalls": run_stalls();
+-      "stalls": run_stalls();
++      "stalls": run_stalls_and_causes();
 +      "stall_causes": run_stall_causes();
 +      "buffer_stall": run_buffer_stall();
        default: fail($sformatf("unknown test %s", test_name));

@@ -79,9 +79,7 @@
       "+test=resets +seed=9",
       "+test=directed +seed=10",
       "+test=flush_release +seed=11",
-      "+test=stalls +seed=12",
-      "+test=stall_causes +seed=13",
-      "+test=buffer_stall +seed=14"
+      "+test=stalls +seed=12"
     ]
   },
   "spec": "doc/revision_1_2.rst",

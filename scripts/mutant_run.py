@@ -10,11 +10,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-DEFAULT_RUNS = [
-    "stall_causes=+test=stall_causes +seed=13",
-    "buffer_stall=+test=buffer_stall +seed=14",
-    "stalls=+test=stalls +seed=12",
-]
+DEFAULT_RUNS = ["stalls=+test=stalls +seed=12"]
 
 
 class MutantError(Exception):
