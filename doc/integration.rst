@@ -12,9 +12,10 @@ the cluster's register ring. The cluster places one instance in the strip betwee
 all, and every instance is the same hardened block (level ``trc``, cell ``trc_top``) with no strap. These notes give
 what the cluster owner needs to drop the block in. The port behaviour is specified in the interface specification.
 
-These notes describe release 2.1 (run R21, sign-off run SO12). Its abstract, pins and reserved tracks are those of
-releases 1.0, 1.1 and 2.0, so the pin and abstract figures of run R15 below still hold. What changed for the cluster
-is listed in sections Release 2.0 and Release 2.1.
+These notes describe release 2.2 (layout EM6, sign-off run SO16), a metal-only change of release 2.1 (run R21,
+sign-off run SO12). Its abstract, pins and reserved tracks are those of releases 1.0 to 2.1, so the pin and abstract
+figures of run R15 below still hold. What changed for the cluster is listed in sections Release 2.0, Release 2.1 and
+Release 2.2.
 
 
 Placement
@@ -478,6 +479,36 @@ What changes for the cluster:
 What does not change: the ports, pin shapes and pin order, the outline and the reserved tracks, the placement
 rule and the keep-out in the gap between copies, the IR feed points and the SDC.
 
+
+Release 2.2
+===========
+
+Release 2.2 implements revision 1.2 of the interface, which adds QUEUE_STALLED and BUFFER_STALLED to STATUS (bits 5
+and 6), as a metal-only change of release 2.1's routed block. Every cell of release 2.1 stays where it was, and 25 of
+its spare cells are wired in by V1 and M2 to M7 alone (doc: Revision 1.2). The abstract is release 2.1's byte for
+byte.
+
+What changes for the cluster:
+
+- STATUS bits 5 and 6 report which stall condition has held since tracing was last enabled (revision 1.2). Software
+  that masked bits 7:5 as 0 must now mask bit 7 alone.
+- Masks. The layer comparison of the GDS (``make eco2-layers``) finds twelve layers changed against release 2.1:
+  V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7. Every base layer, M1, V7, M8, V8 and M9, the labels and the
+  supply grid are unchanged, so the chip's 96 copies take the twelve masks of V1 to M7 and nothing else.
+- The timing models are rebuilt from the ECO's layout and checked against it (``make eco2-views-check``) and
+  committed in ``views/eco2/``. The core_clk insertion delay at SS stays at 322.2 to 371.0 ps (skew 48.8 ps).
+- The spare list ``views/eco2/trc_top_spares.csv`` marks the 25 taken spares and gives each group's nearest free
+  ring_clk leaf as well as its core_clk leaf. ring_clk has eight free leaves, all at the west and east ends, so a
+  later change that needs a ring_clk flop in the middle of the block pays up to 281 um of clock wire.
+- Scan: chains 0 to 5 hold 1,181 flops and invert, chains 6 to 15 hold 1,180 and do not, so a test program takes
+  release 2.2's chain table. The six new flops are on chains 0 to 2, and the chains hand their last flops east to
+  keep the balance.
+- Power per copy at TT on the workload run is 109.11 mW (run SO16, on the layout before the last delay cell), as in
+  release 2.1.
+
+What does not change: the ports, pin shapes and pin order, the outline, the reserved tracks, the abstract, the
+placement rule and the keep-out between copies, the IR feed points, the supply grid, and the functional and shift
+SDC.
 
 Release 2.1
 ===========

@@ -141,7 +141,7 @@ handshake and the same qualified-data scheme as STALLS.
 Metal-only change
 =================
 
-Release 2.1's routed database holds 73 groups of spare cells (plan, section ECO capacity). The change takes 25
+Release 2.1's routed database holds 73 groups of spare cells (plan, section ECO capacity). The change takes 26
 spare cells of eight groups where they stand, and every connection is made by rewiring V1 and M2 to M7. No cell is
 added, removed, moved or resized, the fill stays, and M1, M8, M9 and the supply grid do not change.
 
@@ -206,9 +206,10 @@ Net (release 2.1)           Meaning
    * - ``spare_0_inv1``, ``spare_0_flop1``
      - status word, buffer bit
      - D = INV(BUFFER flag QN), on the same leaf
-   * - ``spare_15_nor1``, ``spare_15_flop0``
+   * - ``spare_15_nor1``, ``spare_15_delay0``, ``spare_15_flop0``
      - snapshot, queue bit
-     - D = NOR2(``net493``, status QN), on ``clknet_leaf_2_u_cfg__086_`` (``u_core_snapshot_gate``)
+     - D = NOR2(``net493``, status QN) through the delay cell, on ``clknet_leaf_2_u_cfg__086_``
+       (``u_core_snapshot_gate``)
    * - ``spare_0_nor0``, ``spare_15_flop1``
      - snapshot, buffer bit
      - D = NOR2(``net493``, status QN), on the same leaf
@@ -276,14 +277,15 @@ have read a queue field in its place (design review J1). The stage now stops at 
 path that has a functional load.
 
 The new link from chain 4's old tail into chain 5's old head missed hold by 3.3 ps at FF in the third trial, because
-the head's own hold buffer stays on the scan_in path. Group 34's delay cell goes into it, and that is the only
-hold fix.
+the head's own hold buffer stays on the scan_in path. Group 34's delay cell goes into it. The snapshot's queue bit,
+whose path from the status word is timed for hold in the shift mode, met it by 4.2 ps at FF in sign-off, so group
+15's delay cell goes into that path too. These are the only hold fixes.
 
 Routing
 -------
 
 The stage reads release 2.1's final database, makes the connections above with the database's own calls, removes
-the wires of every net whose pins changed (79 nets), and routes them again incrementally on M2 to M7 with the
+the wires of every net whose pins changed (81 nets), and routes them again incrementally on M2 to M7 with the
 clock trunks held to M5 to M7. The router may also move neighbours. The fill and every cell stay in place, and the
 stage fails if any cell was added, moved, resized or removed.
 

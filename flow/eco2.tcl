@@ -182,8 +182,10 @@ take spare_0_flop1 CLK clknet_leaf_0_u_cfg__087_ D eco2_buffer_status_d QN eco2_
 # RING SNAPSHOT
 # Group 15, on the leaf of u_core_snapshot_gate that clocks ENABLED and STALLED, cleared by the
 # ring reset (net493 is u_cfg.ring_rst_q). Group 15 has two NOR gates, so the buffer bit's
-# comes from group 0.
-take spare_15_nor1 A net493 B eco2_queue_status_n Y eco2_queue_snapshot_d
+# comes from group 0. The queue bit's path from the status word, timed for hold in the shift
+# mode, met it by only 4.2 ps at FF in sign-off (run SO16), so group 15's delay cell joins it.
+take spare_15_nor1 A net493 B eco2_queue_status_n Y eco2_queue_snapshot_pre
+take spare_15_delay0 A eco2_queue_snapshot_pre Y eco2_queue_snapshot_d
 take spare_15_flop0 CLK clknet_leaf_2_u_cfg__086_ D eco2_queue_snapshot_d QN eco2_queue_snapshot_n
 take spare_0_nor0 A net493 B eco2_buffer_status_n Y eco2_buffer_snapshot_d
 take spare_15_flop1 CLK clknet_leaf_2_u_cfg__086_ D eco2_buffer_snapshot_d QN eco2_buffer_snapshot_n
