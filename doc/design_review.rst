@@ -641,8 +641,9 @@ but ran no flow stage, timing session or sign-off run.
      - The equivalence checker did not conclude on the trial netlist (INCONCLUSIVE after 792 s, 318 registers without
        partner), where release 2.1's netlist proves in about 15 s.
      - serious
-     - Four further attempts on the corrected netlist, listed in the run record Release 2.2. None concludes, so the
-       miss stands in ``signoff/pending`` with its cause, and sign-off's equiv and rtl checks stand.
+     - Further attempts with other hints, names, resets and modes (runs EQ3 to EQ9 in the run record Release 2.2).
+       None concludes, so the miss stands in ``signoff/pending`` with its cause, and sign-off's equiv and rtl checks
+       stand.
      - ``make eco2-equiv``; sign-off's equiv and rtl checks
    * - J3
      - The revision let a reader take STALLS and the flags for one another. A condition only in the last cycle with

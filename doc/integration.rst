@@ -12,7 +12,7 @@ the cluster's register ring. The cluster places one instance in the strip betwee
 all, and every instance is the same hardened block (level ``trc``, cell ``trc_top``) with no strap. These notes give
 what the cluster owner needs to drop the block in. The port behaviour is specified in the interface specification.
 
-These notes describe release 2.2 (layout EM6, sign-off run SO16), a metal-only change of release 2.1 (run R21,
+These notes describe release 2.2 (layout EM7, sign-off run REL8), a metal-only change of release 2.1 (run R21,
 sign-off run SO12). Its abstract, pins and reserved tracks are those of releases 1.0 to 2.1, so the pin and abstract
 figures of run R15 below still hold. What changed for the cluster is listed in sections Release 2.0, Release 2.1 and
 Release 2.2.
@@ -503,8 +503,7 @@ What changes for the cluster:
 - Scan: chains 0 to 5 hold 1,181 flops and invert, chains 6 to 15 hold 1,180 and do not, so a test program takes
   release 2.2's chain table. The six new flops are on chains 0 to 2, and the chains hand their last flops east to
   keep the balance.
-- Power per copy at TT on the workload run is 109.11 mW (run SO16, on the layout before the last delay cell), as in
-  release 2.1.
+- Power per copy at TT on the workload run is 109.11 mW (run REL8), as in release 2.1.
 
 What does not change: the ports, pin shapes and pin order, the outline, the reserved tracks, the abstract, the
 placement rule and the keep-out between copies, the IR feed points, the supply grid, and the functional and shift

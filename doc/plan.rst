@@ -715,7 +715,10 @@ two padded cells, between its cells, so the padding rule holds for it as for eve
 
 53 logic groups and 20 channel groups give 908 cells, about 1% of the block's cells, and 115.3 um2 of cell area. They sit in bins that the density check counts with them, and the README gives the utilization with and
 without them. ``views/trc_top_spares.csv`` lists every spare with its group, cell and place, and for each group the
-nearest free leaf of core_clk and the nearest core_clk flop on a chain.
+nearest free leaf of core_clk and of ring_clk and the nearest core_clk flop on a chain. ring_clk has only eight free
+leaves, at the west and east ends, so a ring_clk flop taken in the middle of the block pays up to 281 um of clock wire,
+and a flop that joins a gated register takes that register's gated clock instead (release 2.2). After a change the
+list marks the taken spares (``views/eco2/trc_top_spares.csv``).
 
 Taking a spare
 --------------

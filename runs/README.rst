@@ -5,8 +5,8 @@ One row for each run that decided something. Figures are at the SS corner, with 
 up to placement and extracted wires from R3 on, unless the row says otherwise. Hold is the
 worst hold slack at FF. Area is the placed standard-cell area, without the SRAMs. Stages not
 reached are left empty. ``signoff.csv`` holds the figures of run SO12 for sign-off's record
-check (release 2.1), and those of ESO1 under ``trc_eco1`` for release 1.1's ECO, written by
-``signoff run --record``.
+check (release 2.1), and those of SO16 and SO17 under ``trc_eco2`` for release 2.2's ECO, written
+by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -884,3 +884,153 @@ check (release 2.1), and those of ESO1 under ``trc_eco1`` for release 1.1's ECO,
      - 
      - 18 of 18 steps passed, 1,883 s of steps
      - `release_2_1.rst <release_2_1.rst>`_
+   * - EM1
+     - trial, flags in the middle, the clear on one BUFx2
+     - ECO (metal only)
+     - -250.5
+     - -481.5
+     - +7.9
+     - 
+     - 0
+     - 22 spares, 64 nets rewired
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - EM2
+     - trial, three repeaters on the clear
+     - ECO (metal only)
+     - -223.3
+     - -428.5
+     - +7.9
+     - 
+     - 0
+     - 24 spares, 68 nets
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - EM3
+     - trial, flags at the west, chain hand-overs
+     - ECO (metal only)
+     - +14.3
+     - 0
+     - -3.3
+     - 
+     - 0
+     - 23 spares, 76 nets
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - EM4
+     - ae9cf84, a delay cell on the chain 4 to 5 link
+     - ECO (metal only)
+     - +14.2
+     - 0
+     - +7.2
+     - 
+     - 0
+     - 24 spares, 78 nets; J1 found here
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - EM5
+     - working tree, hand-overs stop at functional loads (J1)
+     - ECO (metal only)
+     - +18.5
+     - 0
+     - +7.2
+     - 
+     - 0
+     - 24 spares, 79 nets
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - EM6
+     - working tree, every new flop stores its bit true (J6)
+     - ECO (metal only)
+     - +18.5
+     - 0
+     - +7.2 (shift +6.9)
+     - 
+     - 0
+     - 25 spares, 80 nets
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - EM7
+     - 22465e0, a delay cell on the snapshot queue bit
+     - ECO (metal only)
+     - +18.5
+     - 0
+     - +7.2
+     - 
+     - 0
+     - 26 spares, 81 nets, release 2.2 layout
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - SO13
+     - EM4, ``--only frozen,goals``
+     - sign-off (frozen)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - frozen fails on M1 (67 V1 vias) and 18 unmatched exceptions; 85 nets rerouted
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - SO14, SO15
+     - EM5 and EM6, ``--only equiv,rtl`` (and crossings, structure on EM5)
+     - sign-off (logic)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - EM5: equiv and rtl fail on ``u_ring.out_data_q[6]`` (J6); EM6: both pass
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - SO16
+     - EM6, ``signoff run signoff/trc_eco2.toml --record``
+     - sign-off
+     - +27.0
+     - 0
+     - +4.2 (shift)
+     - 
+     - 0 (drc deck)
+     - 29 passed, design failed (14 bench runs); power 109.11 mW, 86 nets rerouted, 0 cells changed
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - SO17
+     - EM6, bench folded to twelve runs, ``--only design,bench,coverage,mutants,gatesim --record``
+     - sign-off (function)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5 of 5 passed
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - EQ2 to EQ9
+     - EM4 to EM7, the equivalence checker with several hints and settings
+     - equivalence
+     - 
+     - 
+     - 
+     - 
+     - 
+     - INCONCLUSIVE on every ECO netlist; the patched synthesis proves
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - REL8
+     - 22465e0, fresh clone not pulled forward, empty build folder, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+     - sign-off (release), both configurations
+     - +27.0
+     - 0
+     - +6.8
+     - 4 (route 3)
+     - 0 (drc deck)
+     - mainline SIGNOFF PASS, 30 checks, SO12's record 17 of 17; ECO SIGNOFF PASS, 31 checks, frozen and goals passed, SO16's record 17 of 17, 87 nets rerouted, 109.11 mW; R21's and EM7's DEF rebuilt byte for byte
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - CI5
+     - 22465e0, another clean clone, empty home folder, ``.ci/run`` with ``THREADS=4`` beside REL8
+     - CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 22 of 22 steps passed, 2,292 s of steps (the ECO's four steps 424 s)
+     - `release_2_2.rst <release_2_2.rst>`_
+   * - SO18
+     - EM7, ``--only frozen,slack,electrical,clocks``
+     - sign-off (layout)
+     - +27.0
+     - 0
+     - +6.8
+     - 
+     - 
+     - 4 of 4 passed
+     - `release_2_2.rst <release_2_2.rst>`_

@@ -5,26 +5,80 @@ Release 2.2 adds revision 1.2's two STATUS bits (QUEUE_STALLED and BUFFER_STALLE
 metal-only change, built from the spare cells where they stand (doc: Revision 1.2, Metal-only change). The stage
 (``make eco2``, ``flow/eco2.tcl`` at 8 threads, about two minutes) reads R21's final database, takes the spares,
 rewires them and routes the touched nets again. Runs EM1 to EM7 are that stage as it grew, EM7 is the release layout,
-SO13 to SO17 are sign-off runs of the ECO's configuration (``signoff/trc_eco2.toml``) in the working folder, REL8 is
+SO13 to SO18 are sign-off runs of the ECO's configuration (``signoff/trc_eco2.toml``) in the working folder, REL8 is
 the release run from a clean clone, and EQ2 to EQ9 are attempts with the equivalence checker.
 
 Stage runs
 ----------
 
-==== ================================================ ====== ==== ========= ======== ======== ================
-Run  Change                                           Spares Nets Setup SS  Hold FF  Shift FF Result
-==== ================================================ ====== ==== ========= ======== ======== ================
-EM1  flags in groups 20 and 21 in the middle, the       22     64   -250.5    +7.9     +6.9     clear: 439 ps
-     STALLS clear carried there by one BUFx2                                                    slew
-EM2  three repeaters on the clear (groups 15, 17, 19)   24     68   -223.3    +7.9     +7.7     clear late
-EM3  flags at the west beside the clear, the queue's    23     76   +14.3     -3.3     -3.3     chain 4 to 5
-     condition carried west; chain hand-overs                                                   link
-EM4  group 34's delay cell on that link                 24     78   +14.2     +7.2     +7.2     J1 (review)
-EM5  scan_out hand-over stops at functional loads       24     79   +18.5     +7.2     +7.2     J6 (sign-off)
-EM6  every new flop stores its bit true                 25     80   +18.5     +7.2     +6.9     SO16: hold
-                                                                                                +4.2 in shift
-EM7  group 15's delay cell on the snapshot's queue bit  26     81   +18.5     +7.2     +7.2     release
-==== ================================================ ====== ==== ========= ======== ======== ================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 6 9 9 9 16
+
+   * - Run
+     - Change
+     - Spares
+     - Nets
+     - Setup SS
+     - Hold FF
+     - Shift FF
+     - Result
+   * - EM1
+     - flags in groups 20 and 21 in the middle, the STALLS clear carried there by one BUFx2
+     - 22
+     - 64
+     - -250.5
+     - +7.9
+     - +6.9
+     - the clear's 439 ps slew
+   * - EM2
+     - three repeaters on the clear (groups 15, 17, 19)
+     - 24
+     - 68
+     - -223.3
+     - +7.9
+     - +7.7
+     - the clear late
+   * - EM3
+     - flags at the west beside the clear, the queue's condition carried west, chain hand-overs
+     - 23
+     - 76
+     - +14.3
+     - -3.3
+     - -3.3
+     - chain 4 to 5 link
+   * - EM4
+     - group 34's delay cell on that link
+     - 24
+     - 78
+     - +14.2
+     - +7.2
+     - +7.2
+     - J1 (review)
+   * - EM5
+     - scan_out hand-over stops at functional loads
+     - 24
+     - 79
+     - +18.5
+     - +7.2
+     - +7.2
+     - J6 (sign-off)
+   * - EM6
+     - every new flop stores its bit true
+     - 25
+     - 80
+     - +18.5
+     - +7.2
+     - +6.9
+     - SO16: hold +4.2 in shift
+   * - EM7
+     - group 15's delay cell on the snapshot's queue bit
+     - 26
+     - 81
+     - +18.5
+     - +7.2
+     - +7.2
+     - release
 
 "Nets" are the nets whose pins the edits change, all routed again. Every run ended with 0 detailed-route violations
 and with no cell added, moved, resized or removed (the stage fails otherwise). Slacks are the stage's own extraction.
@@ -195,3 +249,42 @@ Port skew                              26.1 ps              26.1 ps
 Cells added, removed, moved, resized                        0, 0, 0, 0
 Nets rerouted (bound 190)                                   86
 =====================================  ===================  ===================
+
+SO18 checked EM7 before the release run, with the frozen, slack, electrical and clock checks alone: all passed, and
+the worst hold at FF in either mode is +6.8 ps again, as in release 2.1.
+
+Release run and CI
+------------------
+
+REL8 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of commit 22465e0, not pulled forward,
+with an empty build folder. The flow rebuilt R21 (the final DEF and the skew report are the same byte for byte as
+the working folder's), and the mainline's sign-off, run with the release bars, ended:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS trc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``make eco2-signoff`` then rebuilt EM7 on it (its DEF is the working folder's byte for byte) with its views, checks,
+layer comparison and bench, and ran the ECO's sign-off with the release bars:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   PASS  equiv        6 of 6 items passed, 370 s
+   PASS  frozen       12 of 12 items passed, 411 s
+   PASS  rtl          6 of 6 items passed, 412 s
+   PASS  slack        42 of 42 items passed, 688 s
+   PASS  power        5 of 5 items passed, 1166 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS trc_eco2: 31 passed; not applicable: antenna, levels, faults
+
+The whole ``make signoff`` took 1 h 54 min. The ECO's figures: 109.11 mW on the workload, setup +27.0 ps at SS, hold
++6.8 ps at FF, core_clk skew 48.6 ps, port skew 26.1 ps, static IR drop 0.52%, 87 nets rerouted against the bound of
+190, and no cell added, removed, moved or resized. The equivalence checker on the ECO's netlist ended INCONCLUSIVE as
+before and passed as listed in ``signoff/pending`` (``EQUIV PENDING exit 2``).
+
+CI5 ran ``.ci/run`` in another clean clone of 22465e0 with an empty home folder and ``THREADS=4``, beside REL8: 22
+of 22 steps passed in 2,292 s of steps, the four ECO steps (stage, checks, layers, bench) taking 424 s of them.
