@@ -5,11 +5,9 @@ module trc_atom_merger
   input  logic                                clk,
   input  logic                                rst,
   input  logic                                cfg_enable,
-  input  logic [6:0]                          cfg_atb_id,
   input  logic                                flush_request,
   input  logic [4:0]                          queue_count,
   input  logic [10:0]                         trace_level,
-  input  logic                                pipeline_busy,    // record queue, packer or buffer row register in use
   input  logic                                record_live,
   input  logic                                record_waypoint,
   input  logic [LANES-1:0]                    waypoint_mask,
@@ -29,7 +27,6 @@ module trc_atom_merger
   output logic                                record_traced,
   output logic                                enable_join,
   output logic                                flush_join,
-  output logic [6:0]                          trace_id,
   output logic                                entry_valid,
   output record_entry_t                       entry
 );
@@ -60,13 +57,12 @@ module trc_atom_merger
   logic flush_pending;
   logic record_active;
   logic event_open;
-  logic enable_open;
   logic disable_join;
   logic atb_flush_join;
 
   assign record_active = record_live & ~rst_q;
   assign event_open = record_active & (queue_count < 5'(QUEUE_THRESHOLD)) & ~buffer_high_q;
-  assign enable_join = event_open & enable_open & cfg_enable & ~tracing;
+  assign enable_join = event_open & cfg_enable & ~tracing;
   assign disable_join = event_open & ~cfg_enable & tracing;
   assign atb_flush_join = event_open & flush_pending;
   assign flush_join = disable_join | atb_flush_join;
@@ -85,32 +81,6 @@ module trc_atom_merger
       flush_pending <= flush_request | (flush_pending & ~atb_flush_join);
     end
   end
-
-  // TRACE ID
-  // Every row that the packer writes carries the ATB ID of its trace, taken from the core copy of ATBID when the
-  // trace is enabled. An enable under another ID therefore waits until the rows of the previous trace have left the
-  // packer. Outside a trace the ID follows the copy whenever no row is under way. The idle flag is registered, and
-  // it also waits out an entry written at the same edge.
-  logic       idle_q;
-  logic [6:0] trace_id_q;
-
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      idle_q <= 1'b1;
-    end else begin
-      idle_q <= ~pipeline_busy & ~entry_valid;
-    end
-  end
-
-  assign enable_open = idle_q | (cfg_atb_id == trace_id_q);
-
-  always_ff @(posedge clk) begin
-    if (rst_q | (~tracing & idle_q)) begin
-      trace_id_q <= cfg_atb_id;
-    end
-  end
-
-  assign trace_id = trace_id_q;
 
   // ATOM BUFFER
   // The buffer bits above the fill level are kept at zero, so new outcomes are ORed in without a mask.

@@ -7,19 +7,23 @@ module trc_packer
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          scan_en,
+  input  logic                          trace_start,    // an enable joins a record
+  input  logic [6:0]                    trace_start_id, // core copy of ATBID at the enable
   input  logic                          group_valid,
-  input  logic                          group_hold,     // no group may enter, see the trace buffer's ID change
   input  slot_packet_t [SLOTS-1:0]      group_packet,
   output logic                          group_ready,    // the group register can take a group
+  input  logic [6:0]                    write_id,       // ID of the last row in the trace buffer
+  input  logic                          change_busy,    // the trace buffer holds a change of ID
   output logic                          row_valid,
   output logic [8*ROW_BYTES-1:0]        row_data,       // row byte 0 in bits 7:0
   output logic                          row_mark,
-  output logic [5:0]                    packed_bytes,   // packet and padding bytes added this cycle
-  output logic                          packer_busy     // a group, a string, window bytes or a row are held
+  output logic [6:0]                    row_id,
+  output logic [5:0]                    packed_bytes    // packet and padding bytes added this cycle
 );
 
   localparam int ROW_BITS = 8 * ROW_BYTES;
   localparam int PACKET_BITS = 8 * PACKET_BYTES;
+  localparam logic [6:0] ATBID_RESET = 7'h10;
 
   // RESET
   logic rst_q;
@@ -54,9 +58,11 @@ module trc_packer
   logic                     fifo_pop;
   logic                     plan_advance;
 
+  logic                     start_hold_q;
+
   assign fifo_pop = plan_advance & (fifo_count != 2'd0);
   assign group_move = group_held & ((fifo_count != 2'd2) | fifo_pop);
-  assign group_ready = (~group_held | group_move) & ~group_hold;
+  assign group_ready = (~group_held | group_move) & ~(start_hold_q & group_packet[0].trace_on);
   assign group_load = group_valid & group_ready;
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_group
@@ -96,6 +102,57 @@ module trc_packer
         group_sum[s][k] = (total > 7'd63) ? 6'd63 : total[5:0];
         group_fit[s][k] = (k >= s) && (total <= 7'(ROW_BYTES));
       end
+    end
+  end
+
+  // TRACE IDS
+  // Each enable lists the ATB ID of its trace, and the group that starts the trace takes it at the input. At
+  // most five starts are on their way from the merger, three in the record queue, whose events join below its
+  // threshold, and one in each issue register, so the list of eight never fills.
+  localparam int ID_PLACES = 8;
+
+  logic [ID_PLACES-1:0][6:0] id_list_q;
+  logic [2:0]                id_write_q;
+  logic [2:0]                id_read_q;
+  logic [3:0]                id_count_q;
+  logic [6:0]                next_id;
+  logic [6:0]                input_id_q;       // ID of the last group taken
+  logic                      start_load;
+
+  assign next_id = id_list_q[id_read_q];
+  assign start_load = group_load & group_packet[0].trace_on;
+
+  always_ff @(posedge clk) begin
+    if (trace_start) begin
+      id_list_q[id_write_q] <= trace_start_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      id_write_q <= '0;
+      id_read_q <= '0;
+      id_count_q <= '0;
+      input_id_q <= ATBID_RESET;
+    end else begin
+      id_write_q <= id_write_q + 3'(trace_start);
+      id_read_q <= id_read_q + 3'(start_load);
+      id_count_q <= id_count_q + 4'(trace_start) - 4'(start_load);
+      if (start_load) begin
+        input_id_q <= next_id;
+      end
+    end
+  end
+
+  // The trace buffer records one change of ID at a time, so a trace under another ID waits at the input while a
+  // change is unread or rows of the last ID are still on their way. The record queue then fills and stalls the
+  // core. The hold is registered and also covers the cycle after a start is taken, while the list moves on.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      start_hold_q <= 1'b0;
+    end else begin
+      start_hold_q <= start_load
+                      | ((id_count_q != '0) & (next_id != input_id_q) & (change_busy | (write_id != input_id_q)));
     end
   end
 
@@ -405,6 +462,7 @@ module trc_packer
   logic                string_valid;
   logic                string_pad;
   logic                string_mark;
+  logic                string_trace_on;
   logic [5:0]          string_length;
   logic [ROW_BITS-1:0] string_data;
   logic                string_clk;
@@ -419,6 +477,7 @@ module trc_packer
   always_ff @(posedge string_clk) begin
     string_pad <= plan_pad;
     string_mark <= held_packet[0].mark;
+    string_trace_on <= held_packet[0].trace_on & plan_head_take[0];
     string_length <= take_length;
     string_data <= compact_data;
   end
@@ -480,6 +539,21 @@ module trc_packer
     end
   end
 
+  // ROW ID
+  // A trace starts in an empty window, since the trace before it ended with padding.
+  logic [6:0] window_id_q;
+  logic [6:0] emit_id;
+
+  assign emit_id = string_trace_on ? input_id_q : window_id_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      window_id_q <= ATBID_RESET;
+    end else if (string_valid) begin
+      window_id_q <= emit_id;
+    end
+  end
+
   // ROW REGISTER
   trc_clock_gate u_gate_row (
     .clk         (clk),
@@ -491,6 +565,7 @@ module trc_packer
   always_ff @(posedge row_clk) begin
     row_data <= emit_data;
     row_mark <= string_pad & string_mark;
+    row_id <= emit_id;
   end
 
   always_ff @(posedge clk) begin
@@ -503,13 +578,14 @@ module trc_packer
     end
   end
 
-  assign packer_busy = group_held | (fifo_count != 2'd0) | head_valid | plan_valid | string_valid | (fill != 5'd0)
-                       | row_valid;
-
   // INVARIANTS
   always_ff @(posedge clk) begin
     if (checks_armed && !rst_q) begin
       assert (!(string_valid && string_length > 6'(ROW_BYTES)));
+      assert (!(string_valid && string_trace_on && fill != 5'd0));
+      assert (!(plan_valid && plan_next_take[0] && fifo_first[0].trace_on));
+      assert (!(trace_start && id_count_q == 4'(ID_PLACES)));
+      assert (!(start_load && id_count_q == '0));
     end
   end
 
@@ -517,6 +593,7 @@ module trc_packer
     always_ff @(posedge clk) begin
       if (checks_armed && !rst_q && head_valid) begin
         assert (!held_packet[k].pad);
+        assert (!held_packet[k].trace_on);
         assert (!(held_packet[0].pad && held_packet[k].length != 4'd0));
       end
     end

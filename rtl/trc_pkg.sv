@@ -88,6 +88,7 @@ package trc_pkg;
   typedef struct packed {
     logic                      pad;
     logic                      mark;
+    logic                      trace_on;   // alignment that starts a trace
     logic [3:0]                length;     // 0 to 10 bytes
     logic [8*PACKET_BYTES-1:0] data;       // first byte in bits 7:0
   } slot_packet_t;

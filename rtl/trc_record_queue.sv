@@ -13,7 +13,6 @@ module trc_record_queue
   output slot_request_t [SLOTS-1:0]     slot_request,
   output logic [SLOTS-1:0]              slot_waypoint,      // the request is a waypoint or sync
   output logic                          group_valid,
-  output logic                          queue_busy,         // an entry or a group is still held
   input  logic                          group_ready,
   output logic [TARGET_WIDTH-1:0]       last_address
 );
@@ -473,8 +472,6 @@ module trc_record_queue
       group_valid = group_valid | slot_request[k].valid;
     end
   end
-
-  assign queue_busy = (available != '0) | (|issue_select) | group_valid;
 
   // LAST ADDRESS
   // No reset is needed because the first waypoint after a reset is always a sync.

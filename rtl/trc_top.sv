@@ -104,14 +104,9 @@ module trc_top
   logic [5:0]                         packed_bytes;
   logic [4:0]                         queue_count;
   logic [10:0]                        trace_level;
-  logic                               queue_busy;
-  logic                               packer_busy;
-  logic                               buffer_row_pending;
-  logic                               pipeline_busy;
-  logic                               group_hold;
-  logic [6:0]                         trace_id;
-
-  assign pipeline_busy = queue_busy | packer_busy | buffer_row_pending;
+  logic [6:0]                         row_id;
+  logic [6:0]                         write_id;
+  logic                               change_busy;
 
   trc_capture u_capture (
     .clk             (core_clk),
@@ -163,11 +158,9 @@ module trc_top
     .clk             (core_clk),
     .rst             (trace_rst),
     .cfg_enable      (cfg_enable),
-    .cfg_atb_id      (cfg_atb_id),
     .flush_request   (flush_request),
     .queue_count     (queue_count),
     .trace_level     (trace_level),
-    .pipeline_busy   (pipeline_busy),
     .record_live     (record_live),
     .record_waypoint (record_waypoint),
     .waypoint_mask   (waypoint_mask),
@@ -187,7 +180,6 @@ module trc_top
     .record_traced   (record_traced),
     .enable_join     (enable_join),
     .flush_join      (flush_join),
-    .trace_id        (trace_id),
     .entry_valid     (entry_valid),
     .entry           (entry)
   );
@@ -213,7 +205,6 @@ module trc_top
     .slot_request      (slot_request),
     .slot_waypoint     (slot_waypoint),
     .group_valid       (group_valid),
-    .queue_busy        (queue_busy),
     .group_ready       (group_ready),
     .last_address      (last_address)
   );
@@ -228,18 +219,21 @@ module trc_top
   end
 
   trc_packer #(.SLOTS(SLOTS)) u_packer (
-    .clk          (core_clk),
-    .rst          (trace_rst),
-    .scan_en      (scan_en),
-    .group_valid  (group_valid),
-    .group_hold   (group_hold),
-    .group_packet (slot_packet),
-    .group_ready  (group_ready),
-    .row_valid    (row_valid),
-    .row_data     (row_data),
-    .row_mark     (row_mark),
-    .packed_bytes (packed_bytes),
-    .packer_busy  (packer_busy)
+    .clk            (core_clk),
+    .rst            (trace_rst),
+    .scan_en        (scan_en),
+    .trace_start    (enable_join),
+    .trace_start_id (cfg_atb_id),
+    .group_valid    (group_valid),
+    .group_packet   (slot_packet),
+    .group_ready    (group_ready),
+    .write_id       (write_id),
+    .change_busy    (change_busy),
+    .row_valid      (row_valid),
+    .row_data       (row_data),
+    .row_mark       (row_mark),
+    .row_id         (row_id),
+    .packed_bytes   (packed_bytes)
   );
 
   // TRACE BUFFER AND ATB
@@ -262,9 +256,9 @@ module trc_top
     .row_valid       (row_valid),
     .row_data        (row_data),
     .row_mark        (row_mark),
-    .row_id          (trace_id),
-    .row_pending     (buffer_row_pending),
-    .group_hold      (group_hold),
+    .row_id          (row_id),
+    .write_id        (write_id),
+    .change_busy     (change_busy),
     .fifo_free       (fifo_free),
     .fifo_write      (fifo_write),
     .fifo_data       (fifo_write_data),

@@ -10,8 +10,8 @@ module trc_trace_buffer
   input  logic [8*ROW_BYTES-1:0] row_data,
   input  logic                   row_mark,
   input  logic [6:0]             row_id,
-  output logic                   row_pending,      // the row register holds a row for the SRAMs
-  output logic                   group_hold,       // rows of a new ID must wait for the recorded change
+  output logic [6:0]             write_id,         // ID of the last row written
+  output logic                   change_busy,      // a change of ID is recorded or being recorded
   input  logic [2:0]             fifo_free,
   output logic                   fifo_write,
   output logic [8*ROW_BYTES-1:0] fifo_data,
@@ -225,10 +225,8 @@ module trc_trace_buffer
 
   // ATB ID CHANGE
   // The write side keeps the ID of the last row written. A row with another ID records its position and ID, and
-  // the read side takes the new ID from that row on. While a change waits to be read, rows of yet another ID are
-  // held back at the packer's input, and the record queue then raises the stall as for any hold of the back end.
-  // The current ID changes only while no row is under way, and a group takes three cycles from the enable to the
-  // packer, so the registered hold is in time.
+  // the read side takes the new ID from that row on. Only one change can wait to be read, so the packer lets a
+  // trace under another ID in only while no change is recorded and every row before it has been written.
   logic                   change_clk;
   logic                   change_set;
   logic                   change_hit;
@@ -242,7 +240,6 @@ module trc_trace_buffer
   logic [6:0]             issued_id_q;
   logic [6:0]             returned_id_q;
   logic [6:0]             loaded_id_q;
-  logic                   hold_q;
 
   assign change_set = row_valid_q && (row_id_q != write_id_q);
   assign change_hit = change_valid_q && (change_bank_q == read_bank) && (change_index_q == read_index);
@@ -287,16 +284,8 @@ module trc_trace_buffer
     loaded_id_q <= returned_id_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      hold_q <= 1'b0;
-    end else begin
-      hold_q <= change_valid_q && (row_id != write_id_q);
-    end
-  end
-
-  assign row_pending = row_valid_q;
-  assign group_hold = hold_q;
+  assign write_id = write_id_q;
+  assign change_busy = change_valid_q | change_set;
 
   // COLUMN GROUPS
   logic [BUFFER_BANKS-1:0] write_onehot;
