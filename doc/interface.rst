@@ -637,9 +637,11 @@ during the cycle, after the edge that starts it.
 The snapshot lags the core domain. A read or write is served at the ring edge at which the node registers the
 frame's outgoing data byte, the second ``ring_clk`` edge after the data byte is on ``ring_in_data``. With the clocks
 at their nominal periods, a read of STALLS_LO returns STALLS as it was at a core edge between 90 ns and 30 ns
-before the edge that serves it. A write of CTRL reaches the core copy of ENABLE between 20 ns and 70 ns after the
-edge that serves it, the later times when a copy is already in flight. No snapshot is sent while the core or the
-ring domain is in reset, so during a core reset STALLS_LO keeps showing the last snapshot from before the reset.
+before the edge that serves it. A write of CTRL served while ``core_rst_n`` is high reaches the core copy of ENABLE
+between 10 ns and 70 ns after the edge that serves it, the earliest when the copy that ends a core reset is launched
+at the next ring edge and carries it, and the later times when a copy is already in flight. No snapshot is sent
+while the core or the ring domain is in reset, so during a core reset STALLS_LO keeps showing the last snapshot from
+before the reset.
 The first snapshot after a reset, and after a ring reset the copy of the reset values to the core domain, arrive
 within 100 ns of the release.
 
