@@ -391,10 +391,8 @@ the next record in any case.
 
 - Enable is ENABLE changing from 0 to 1 in the core domain's configuration copy. The record that it joins is the
   first traced record. It starts a run, its entry holds ALIGN with trace-on, and a sync becomes due. The end of a
-  core reset or a trace restart with ENABLE = 1 in the core copy is an enable. When the core copy of ATBID differs
-  from the current trace ID (section ATB master), the enable flag also waits while any entry, group, packet byte
-  or row of an earlier trace or flush is still in the record queue, the packer or the trace buffer's row
-  register. Records that arrive while it waits are not traced.
+  core reset or a trace restart with ENABLE = 1 in the core copy is an enable. The trace takes the core copy of
+  ATBID in the same record (section ATB master).
 - Disable is ENABLE changing from 1 to 0 in the core copy. A flush without the ATB mark joins the record, and that
   record and the later ones are not traced. Its entry holds CC (when a run is open), FATOM and PAD.
 - While tracing is disabled, records are not traced and make no entries, except a record that a flush joins. Its
@@ -475,23 +473,22 @@ A row leaves as two beats. Beat 0 holds row bytes 0 to 15 and beat 1 holds bytes
 ``atb_id`` stay unchanged, until the beat is accepted. The master holds the row that it is sending in its own
 register, so a core reset never changes a waiting beat.
 
-Every row that the packer writes carries the core domain's current trace ID, and the ID travels with the row
-through the trace buffer and the row FIFO. ``atb_id`` is loaded from it when the master takes the row, so it is the
-same for both beats of a row, and a row leaves under the ID that it was written with, however long it waits.
+Every row that the packer writes carries the ATB ID of its trace, and the ID travels with the row through the
+trace buffer and the row FIFO. ``atb_id`` is loaded from it when the master takes the row, so it is the same for
+both beats of a row, and a row leaves under the ID that it was written with, however long it waits.
 
-- The current trace ID takes the core copy of ATBID at the edge at which an enable joins a record, and it keeps
-  that value while tracing is enabled. Every row of a trace, its last padded row included, therefore leaves under
-  the ID in force when the trace was enabled. A write of ATBID while tracing is enabled takes effect at the next
+- A trace takes the core copy of ATBID in the record that its enable joins, and every row of the trace, its last
+  padded row included, leaves under that ID. A write of ATBID while tracing is enabled takes effect at the next
   enable, since an ATB trace source changes its ID only while it is disabled.
-- From the record that a disable joins, and while no entry, group, packet byte or row is in the record queue, the
-  packer or the trace buffer's row register, the current trace ID follows the core copy. A row made while tracing
-  is disabled (padding for a flush) carries the copy as it was when its flush joined a record.
+- The ID changes only at the first row of a trace, which begins with alignment and trace-on. A row of padding
+  alone, made for a flush while tracing is disabled, carries the ID of the last trace, or 0x10 if no trace has
+  started since a core or ATB reset.
 - The trace buffer records one change of ID at a time, at the first row written with the new ID. While that change
-  has not been reached by the read side, the groups of rows under yet another ID wait at the packer's input. The
-  record queue then fills and raises ``retire_stall`` through its threshold (and QUEUE_STALLED, revision 1.2), so
-  no record is lost, and the rows follow once the read side has reached the recorded row.
-- A core or ATB reset empties the trace buffer and clears its change record, and the current trace ID is then the
-  core copy of ATBID (0x10 after a core reset).
+  has not been reached by the read side, or rows of the previous ID have not yet been written, the first group of
+  a trace under yet another ID waits at the packer's input. The record queue then fills and raises
+  ``retire_stall`` through its threshold (and QUEUE_STALLED, revision 1.2), so no record is lost, and the rows
+  follow once the read side has reached the recorded row.
+- A core or ATB reset empties the trace buffer and clears its change record.
 
 The master takes no row until its configuration copy is valid, so after every ATB reset it waits for the next copy.
 
@@ -719,7 +716,7 @@ be dropped, but only whole. Each reset alone has one outcome, whatever was writt
   reset values. The core and ATB domains keep their configuration copies during the reset.
 - When the reset ends, the reset values are copied to both domains. If tracing was enabled, it stops with a flush.
   Every row traced before the stop, whether in the trace buffer, the row FIFO or not yet written, leaves under the
-  ID of its trace. Rows made later carry 0x10 until ATBID is written.
+  ID of its trace. A trace enabled later takes 0x10 unless ATBID is written first.
 - The STALLS snapshot and the STALLS_HI holding register are cleared, and STALLS_LO and STALLS_HI read 0 until
   the first snapshot after the reset arrives and STALLS_LO is read (revision 1.1). STALLS itself, in the core
   domain, is not cleared. If tracing was enabled, the copy of the reset values stops the count, and STALLS keeps
@@ -775,12 +772,12 @@ Requests that meet
      - The trace keeps its ID, and rows already written keep theirs. The new ID applies from the next enable.
    * - ``ring_rst_n`` or a write of ATBID while rows wait in the trace buffer or the row FIFO
      - Each row leaves under the ID that it was written with.
-   * - Enable under another ATB ID against a row of the previous trace still in the record queue, the packer or
-       the row register
-     - The enable waits until the row has been written, and joins the first record after that. Under the same ID
-       it joins at once.
-   * - Rows of a new ATB ID while the trace buffer holds an earlier change of ID not yet read
-     - They wait at the packer's input, and the record queue's threshold raises ``retire_stall``, until the read
+   * - Enable under another ATB ID against rows of the previous trace still in the record queue, the packer or
+       the trace buffer
+     - The enable joins the next record, as under the same ID. Rows already under way keep the previous ID.
+   * - First group of a trace under a new ATB ID while the trace buffer holds an earlier change of ID not yet read,
+       or rows of the previous ID are not yet written
+     - It waits at the packer's input, and the record queue's threshold raises ``retire_stall``, until the read
        side has reached the row at which the earlier change begins.
    * - ``ring_rst_n`` against a frame in flight
      - The frame is dropped, and no register is written by it.

@@ -138,14 +138,16 @@ index and new ID of the first row with another ID) beside the flush mark, and th
 it reads. The ID then travels with the row through the read pipeline and the row FIFO (7 more bits an entry) to the
 master's ID register.
 
-- The current trace ID is set in the merger from the core copy of ATBID when an enable joins, and it follows the copy
-  while tracing is disabled and no row is under way. An enable under another ID waits until the record queue, the
-  packer and the buffer's row register hold nothing, so every row written after that point belongs to the new
-  trace. The wait costs records only when an enable with a new ID follows a disable or flush within the pipeline's
-  drain time, a few tens of core cycles.
-- One change record is kept. While it waits to be read, the packer's input is held for rows of yet another ID, so
-  the back end stops and the record queue's threshold stalls the core, as it does for any hold of the back end.
-  The queue threshold already counts every entry that can arrive once the back end stops, so no record is lost.
+- An enable joins at once, whatever the ID, and lists the core copy of ATBID in the packer (a list of eight,
+  against at most five enables between the merger and the packer's input). The group that starts the trace (its
+  alignment with trace-on, the first packet of a group after the previous trace's padding) takes the next listed
+  ID at the packer's input, and the window and row registers carry it to the buffer. Rows of earlier traces still
+  in the pipeline keep their own ID, and padding alone carries the ID of the last trace.
+- One change record is kept. A starting group under another ID therefore waits at the packer's input while a
+  change is unread, or while rows of the last ID are still between the packer and the buffer. The back end stops
+  and the record queue's threshold stalls the core, as it does for any hold of the back end. The queue threshold
+  already counts every entry that can arrive once the back end stops, so no record is lost. The wait lasts until
+  the read side reaches the recorded row, which can take as long as the ATB side holds ``atb_ready`` low.
 - The ATB copy of the configuration carries no field, and only marks the ATB domain configured.
 
 
