@@ -504,12 +504,81 @@ module trc_tb;
   bit [6:0] atb_id_previous = 7'h10;
   real atb_id_settle;
 
-  function automatic void check_row_id(logic [6:0] value);
-    if ($realtime < atb_id_settle) begin
-      if (value !== atb_id_expected && value !== atb_id_previous)
-        fail($sformatf("atb_id 0x%02h, expected 0x%02h or 0x%02h", value, atb_id_previous, atb_id_expected));
-    end else if (value !== atb_id_expected)
-      fail($sformatf("atb_id 0x%02h, expected 0x%02h", value, atb_id_expected));
+  // ROW IDS
+  // A trace takes the core copy of ATBID when it is enabled, and every row of it leaves under that ID, however long
+  // it waits. The ID therefore changes only at the first row of a trace (an alignment, then trace-on), which carries
+  // the ID of the next enable in order. A row of padding alone (a flush while tracing is off) carries the copy. An
+  // enable is planned when its write of CTRL is served, and when a reset with tracing enabled ends.
+  typedef struct {
+    bit [6:0] id;
+    bit [6:0] other;                   // a later ATBID write that the copy may have brought by the join
+    real planned;
+    bit may_vanish;                    // a reset or a write of ENABLE = 0 may have removed its first row
+  } planned_trace_t;
+
+  planned_trace_t planned_traces[$];
+  bit [6:0] trace_id_sent = 7'h10;     // ID of the trace whose rows are leaving
+  bit [127:0] atbid_held = 128'h1 << 7'h10;
+  int trace_ids_checked;
+
+  function automatic void plan_trace(bit [6:0] id, bit may_vanish);
+    planned_traces.push_back('{id: id, other: id, planned: $realtime, may_vanish: may_vanish});
+  endfunction
+
+  // A write of CTRL or ATBID as it is served, before the register copy changes.
+  function automatic void plan_row_ids(bit [6:0] address, bit [7:0] data);
+    int last;
+    last = planned_traces.size() - 1;
+    if (address == REG_CTRL) begin
+      if (data[0] && !register_shadow[1][0])
+        plan_trace(register_shadow[2][6:0], 0);
+      else if (!data[0] && last >= 0 && $realtime - planned_traces[last].planned < CONFIG_MARGIN_NS)
+        planned_traces[last].may_vanish = 1;
+    end else if (address == REG_ATBID) begin
+      atbid_held[data[6:0]] = 1'b1;
+      if (last >= 0 && $realtime - planned_traces[last].planned < CONFIG_MARGIN_NS)
+        planned_traces[last].other = data[6:0];
+    end
+  endfunction
+
+  function automatic void check_row_ids();
+    bit aligned;
+    bit start;
+    bit padding;
+    int found;
+    aligned = 1;
+    for (int i = 0; i < 8; i++)
+      if (row_bytes[i] != 8'hFF)
+        aligned = 0;
+    start = aligned && row_bytes[8] == 8'h01;
+    padding = 1;
+    for (int i = aligned ? 8 : 0; i < 32; i++)
+      if (row_bytes[i] != 8'h00)
+        padding = 0;
+    if (start) begin
+      found = -1;
+      for (int i = 0; i < planned_traces.size(); i++) begin
+        if (planned_traces[i].id == row_id || planned_traces[i].other == row_id) begin
+          found = i;
+          break;
+        end
+        if (!planned_traces[i].may_vanish)
+          break;
+      end
+      if (found < 0 && planned_traces.size() == 0)
+        fail($sformatf("a trace began under atb_id 0x%02h with no enable", row_id));
+      else if (found < 0)
+        fail($sformatf("a trace began under atb_id 0x%02h, expected 0x%02h from its enable", row_id,
+                       planned_traces[0].id));
+      for (int i = 0; i <= found; i++)
+        planned_traces.delete(0);
+      trace_id_sent = row_id;
+      trace_ids_checked++;
+    end else if (padding) begin
+      if (row_id !== trace_id_sent && !atbid_held[row_id])
+        fail($sformatf("padding row under atb_id 0x%02h, a value that ATBID never held", row_id));
+    end else if (row_id !== trace_id_sent)
+      fail($sformatf("atb_id 0x%02h inside a trace that began under 0x%02h", row_id, trace_id_sent));
   endfunction
 
   // The first row after a reset begins with an alignment, then trace-on if tracing is enabled. With tracing
@@ -564,7 +633,6 @@ module trc_tb;
       row_bytes[16*beat_index+i] = atb_data[8*i +: 8];
     if (beat_index == 0) begin
       row_id = atb_id;
-      check_row_id(atb_id);
       if (check_row_start && row_offer_time > row_start_exempt_until) begin
         check_row_start = 0;
         row_start_due = 1;
@@ -577,6 +645,7 @@ module trc_tb;
         check_trace_start();
       end
       rows_received++;
+      check_row_ids();
       last_row_edge = atb_edges;
       last_row_padded = row_bytes[31] == 8'h00;
       // Rows reach the checker whole, so a row cut by an ATB reset after its first beat is left out and the
@@ -728,6 +797,7 @@ module trc_tb;
   endfunction
 
   function automatic void write_shadow(bit [6:0] address, bit [7:0] data);
+    plan_row_ids(address, data);
     case (address)
       REG_CTRL: register_shadow[1] = data & 8'h01;
       REG_ATBID: register_shadow[2] = data & 8'h7F;
@@ -1004,8 +1074,13 @@ module trc_tb;
     real release_atb;
     real release_ring;
     bit enabled;
+    bit [6:0] enabled_id;
 
     enabled = register_shadow[1][0];
+    enabled_id = register_shadow[2][6:0];
+    if (core || atb)
+      foreach (planned_traces[i])
+        planned_traces[i].may_vanish = 1;
     if (core || atb) begin
       release_unprotected();
       trace_expected = 0;
@@ -1060,6 +1135,9 @@ module trc_tb;
       if (ring_rst_n === 1'b0 && $realtime >= release_ring)
         ring_rst_n = 1'b1;
     end
+
+    if ((core || atb) && enabled)
+      plan_trace(enabled_id, ring);
 
     if (ring) begin
       atb_id_expected = 7'h10;
