@@ -27,6 +27,7 @@ module trc_atom_merger
   output logic                                record_traced,
   output logic                                enable_join,
   output logic                                flush_join,
+  output logic                                id_start,         // the entry takes the core copy of ATBID
   output logic                                entry_valid,
   output record_entry_t                       entry
 );
@@ -51,19 +52,21 @@ module trc_atom_merger
   // EVENTS
   // The enable state follows the core copy of ENABLE, and a change joins a record only while the queue has room
   // and the trace buffer is below its stall level, so that repeated flushes cannot overfill a buffer that is not
-  // drained.
+  // drained. A disable that waits is kept when ENABLE returns to 1, so the trace ends and the enable after it starts
+  // a new trace under the ATBID of its own record.
   logic buffer_high_q;
   logic tracing;
   logic flush_pending;
   logic record_active;
   logic event_open;
   logic disable_join;
+  logic stop_pending;
   logic atb_flush_join;
 
   assign record_active = record_live & ~rst_q;
   assign event_open = record_active & (queue_count < 5'(QUEUE_THRESHOLD)) & ~buffer_high_q;
   assign enable_join = event_open & cfg_enable & ~tracing;
-  assign disable_join = event_open & ~cfg_enable & tracing;
+  assign disable_join = event_open & (~cfg_enable | stop_pending) & tracing;
   assign atb_flush_join = event_open & flush_pending;
   assign flush_join = disable_join | atb_flush_join;
   assign record_traced = enable_join | (record_active & tracing & ~disable_join);
@@ -75,9 +78,11 @@ module trc_atom_merger
   always_ff @(posedge clk) begin
     if (rst_q) begin
       tracing <= 1'b0;
+      stop_pending <= 1'b0;
       flush_pending <= 1'b0;
     end else begin
       tracing <= enable_join | (tracing & ~disable_join);
+      stop_pending <= tracing & ~disable_join & (~cfg_enable | stop_pending);
       flush_pending <= flush_request | (flush_pending & ~atb_flush_join);
     end
   end
@@ -147,6 +152,7 @@ module trc_atom_merger
     entry.fatom_bits = {1'b0, buffer_bits};
     entry.pad_valid = flush_join;
     entry.pad_mark = atb_flush_join;
+    entry.pad_alone = flush_join & ~tracing & ~enable_join;
     entry.fill_valid = fill;
     entry.fill_bits = start_low;
     for (int i = 0; i < LANES; i++) begin
@@ -159,6 +165,7 @@ module trc_atom_merger
     end
   end
 
+  assign id_start = enable_join | entry.pad_alone;
   assign entry_valid = entry.align | cc_valid | flush_join | fill | (|waypoint_valid);
 
   // CHECKS

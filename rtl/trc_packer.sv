@@ -7,8 +7,8 @@ module trc_packer
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          scan_en,
-  input  logic                          trace_start,    // an enable joins a record
-  input  logic [6:0]                    trace_start_id, // core copy of ATBID at the enable
+  input  logic                          id_start,       // an entry takes the core copy of ATBID
+  input  logic [6:0]                    id_start_value,
   input  logic                          group_valid,
   input  slot_packet_t [SLOTS-1:0]      group_packet,
   output logic                          group_ready,    // the group register can take a group
@@ -62,7 +62,7 @@ module trc_packer
 
   assign fifo_pop = plan_advance & (fifo_count != 2'd0);
   assign group_move = group_held & ((fifo_count != 2'd2) | fifo_pop);
-  assign group_ready = (~group_held | group_move) & ~(start_hold_q & group_packet[0].trace_on);
+  assign group_ready = (~group_held | group_move) & ~(start_hold_q & group_packet[0].id_start);
   assign group_load = group_valid & group_ready;
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_group
@@ -106,9 +106,10 @@ module trc_packer
   end
 
   // TRACE IDS
-  // Each enable lists the ATB ID of its trace, and the group that starts the trace takes it at the input. At
-  // most five starts are on their way from the merger, three in the record queue, whose events join below its
-  // threshold, and one in each issue register, so the list of eight never fills.
+  // Each enable, and each flush while tracing is off, lists the core copy of ATBID, and the group that starts the
+  // trace or holds the padding takes it at the input. At most six are on their way from the merger: three enables
+  // in the record queue, whose events join below its threshold, one in the issue and request registers, and one
+  // flush, since ATB flushes are answered one at a time. The list of eight therefore never fills.
   localparam int ID_PLACES = 8;
 
   logic [ID_PLACES-1:0][6:0] id_list_q;
@@ -120,11 +121,11 @@ module trc_packer
   logic                      start_load;
 
   assign next_id = id_list_q[id_read_q];
-  assign start_load = group_load & group_packet[0].trace_on;
+  assign start_load = group_load & group_packet[0].id_start;
 
   always_ff @(posedge clk) begin
-    if (trace_start) begin
-      id_list_q[id_write_q] <= trace_start_id;
+    if (id_start) begin
+      id_list_q[id_write_q] <= id_start_value;
     end
   end
 
@@ -135,18 +136,18 @@ module trc_packer
       id_count_q <= '0;
       input_id_q <= ATBID_RESET;
     end else begin
-      id_write_q <= id_write_q + 3'(trace_start);
+      id_write_q <= id_write_q + 3'(id_start);
       id_read_q <= id_read_q + 3'(start_load);
-      id_count_q <= id_count_q + 4'(trace_start) - 4'(start_load);
+      id_count_q <= id_count_q + 4'(id_start) - 4'(start_load);
       if (start_load) begin
         input_id_q <= next_id;
       end
     end
   end
 
-  // The trace buffer records one change of ID at a time, so a trace under another ID waits at the input while a
-  // change is unread or rows of the last ID are still on their way. The record queue then fills and stalls the
-  // core. The hold is registered and also covers the cycle after a start is taken, while the list moves on.
+  // The trace buffer records one change of ID at a time, so a start under another ID waits at the input until a
+  // row under the last ID taken has been written and no change is unread. The record queue then fills and stalls
+  // the core. The hold is registered and also covers the cycle after a start is taken, while the list moves on.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       start_hold_q <= 1'b0;
@@ -462,7 +463,7 @@ module trc_packer
   logic                string_valid;
   logic                string_pad;
   logic                string_mark;
-  logic                string_trace_on;
+  logic                string_id_start;
   logic [5:0]          string_length;
   logic [ROW_BITS-1:0] string_data;
   logic                string_clk;
@@ -477,7 +478,7 @@ module trc_packer
   always_ff @(posedge string_clk) begin
     string_pad <= plan_pad;
     string_mark <= held_packet[0].mark;
-    string_trace_on <= held_packet[0].trace_on & plan_head_take[0];
+    string_id_start <= held_packet[0].id_start & (plan_head_take[0] | plan_pad);
     string_length <= take_length;
     string_data <= compact_data;
   end
@@ -540,11 +541,12 @@ module trc_packer
   end
 
   // ROW ID
-  // A trace starts in an empty window, since the trace before it ended with padding.
+  // A trace starts in an empty window, since the trace before it ended with padding. Padding alone takes its ID
+  // for the row that it ends.
   logic [6:0] window_id_q;
   logic [6:0] emit_id;
 
-  assign emit_id = string_trace_on ? input_id_q : window_id_q;
+  assign emit_id = string_id_start ? input_id_q : window_id_q;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -582,9 +584,9 @@ module trc_packer
   always_ff @(posedge clk) begin
     if (checks_armed && !rst_q) begin
       assert (!(string_valid && string_length > 6'(ROW_BYTES)));
-      assert (!(string_valid && string_trace_on && fill != 5'd0));
-      assert (!(plan_valid && plan_next_take[0] && fifo_first[0].trace_on));
-      assert (!(trace_start && id_count_q == 4'(ID_PLACES)));
+      assert (!(string_valid && string_id_start && !string_pad && fill != 5'd0));
+      assert (!(plan_valid && plan_next_take[0] && fifo_first[0].id_start));
+      assert (!(id_start && id_count_q == 4'(ID_PLACES)));
       assert (!(start_load && id_count_q == '0));
     end
   end
@@ -593,7 +595,7 @@ module trc_packer
     always_ff @(posedge clk) begin
       if (checks_armed && !rst_q && head_valid) begin
         assert (!held_packet[k].pad);
-        assert (!held_packet[k].trace_on);
+        assert (!held_packet[k].id_start);
         assert (!(held_packet[0].pad && held_packet[k].length != 4'd0));
       end
     end

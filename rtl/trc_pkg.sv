@@ -56,6 +56,7 @@ package trc_pkg;
     logic [7:0]           fatom_bits;
     logic                 pad_valid;
     logic                 pad_mark;      // flush requested over ATB
+    logic                 pad_alone;     // flush while tracing is off
     logic                 fill_valid;
     logic [7:0]           fill_bits;
     waypoint_request_t [LANES-1:0] waypoint;
@@ -81,6 +82,7 @@ package trc_pkg;
     logic                    sync;
     logic                    trace_on;
     logic                    mark;
+    logic                    pad_alone;
     logic [TARGET_WIDTH-1:0] value;        // run length minus 1, or target
   } slot_request_t;
 
@@ -88,7 +90,7 @@ package trc_pkg;
   typedef struct packed {
     logic                      pad;
     logic                      mark;
-    logic                      trace_on;   // alignment that starts a trace
+    logic                      id_start;   // takes the next listed ATB ID
     logic [3:0]                length;     // 0 to 10 bytes
     logic [8*PACKET_BYTES-1:0] data;       // first byte in bits 7:0
   } slot_packet_t;

@@ -32,6 +32,7 @@ module trc_record_queue
     logic [7:0]           fatom_bits;
     logic                 pad_valid;
     logic                 pad_mark;
+    logic                 pad_alone;
     logic                 fill_valid;
     logic [7:0]           fill_bits;
     logic [LANES-1:0]     waypoint_valid;
@@ -120,6 +121,7 @@ module trc_record_queue
     central_in.fatom_bits = entry.fatom_bits;
     central_in.pad_valid = entry.pad_valid;
     central_in.pad_mark = entry.pad_mark;
+    central_in.pad_alone = entry.pad_alone;
     central_in.fill_valid = entry.fill_valid;
     central_in.fill_bits = entry.fill_bits;
     for (int i = 0; i < LANES; i++) begin
@@ -326,6 +328,7 @@ module trc_record_queue
       candidate[POSITIONS*e+3].valid = 1'b1;
       candidate[POSITIONS*e+3].kind = REQUEST_PAD;
       candidate[POSITIONS*e+3].mark = issue_central[e].pad_mark;
+      candidate[POSITIONS*e+3].pad_alone = issue_central[e].pad_alone;
 
       candidate[POSITIONS*e+4].valid = 1'b1;
       candidate[POSITIONS*e+4].kind = REQUEST_FILL;
@@ -459,6 +462,7 @@ module trc_record_queue
       request_q.sync <= request_in.sync;
       request_q.trace_on <= request_in.trace_on;
       request_q.mark <= request_in.mark;
+      request_q.pad_alone <= request_in.pad_alone;
       request_q.value <= request_in.value;
     end
 

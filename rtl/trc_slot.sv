@@ -190,7 +190,7 @@ module trc_slot
   always_comb begin
     packet.pad = is_pad;
     packet.mark = is_pad & request.mark;
-    packet.trace_on = is_align & request.trace_on;
+    packet.id_start = (is_align & request.trace_on) | (is_pad & request.pad_alone);
     packet.length = 4'd0;
     packet.data = '0;
     if (is_align) begin

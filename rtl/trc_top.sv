@@ -104,6 +104,7 @@ module trc_top
   logic [5:0]                         packed_bytes;
   logic [4:0]                         queue_count;
   logic [10:0]                        trace_level;
+  logic                               id_start;
   logic [6:0]                         row_id;
   logic [6:0]                         write_id;
   logic                               change_busy;
@@ -180,6 +181,7 @@ module trc_top
     .record_traced   (record_traced),
     .enable_join     (enable_join),
     .flush_join      (flush_join),
+    .id_start        (id_start),
     .entry_valid     (entry_valid),
     .entry           (entry)
   );
@@ -222,8 +224,8 @@ module trc_top
     .clk            (core_clk),
     .rst            (trace_rst),
     .scan_en        (scan_en),
-    .trace_start    (enable_join),
-    .trace_start_id (cfg_atb_id),
+    .id_start       (id_start),
+    .id_start_value (cfg_atb_id),
     .group_valid    (group_valid),
     .group_packet   (slot_packet),
     .group_ready    (group_ready),
