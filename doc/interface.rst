@@ -15,10 +15,12 @@ reference model.
 The block never drops a record that the core presents while tracing is enabled and neither the core side nor the
 ATB side is in reset. Its only back-pressure is ``retire_stall``.
 
-This is revision 1.1 of the specification. It adds the stall counter (STALLS_LO and STALLS_HI) and nothing else.
-Every item that is new in it is marked (revision 1.1). Release 1.0 of the block implements revision 1.0, which is
-this text without those items. Releases 1.1 and 2.0 implement revision 1.1. Release 2.0 changes the
-implementation only, to lower the power, and nothing that is seen at the ports or registers.
+This text describes release 2.4 of the block. Items added by revisions of the register set are marked: the stall
+counter (STALLS_LO and STALLS_HI, revision 1.1, from release 1.1) and STATUS bits 5 and 6 (revision 1.2, from
+release 2.2). Release 1.0 implements the text without them, and release 2.0 changes the implementation only, to
+lower the power. The ATB ID rules of section ATB master are those of release 2.3, where a row keeps the ID of its
+trace, with three changes in release 2.4: an enable joins at once under any ID, padding alone takes the core copy
+of ATBID, and a disable that waits is never cancelled.
 
 
 Clocks
@@ -396,9 +398,11 @@ the next record in any case.
 - Disable is ENABLE changing from 1 to 0 in the core copy. A flush without the ATB mark joins the record, and that
   record and the later ones are not traced. Its entry holds CC (when a run is open), FATOM and PAD.
 - While tracing is disabled, records are not traced and make no entries, except a record that a flush joins. Its
-  entry holds only PAD, since a disable leaves no atoms in the buffer.
-- If ENABLE changes back in the core copy while its enable or disable flag still waits, the two cancel and no
-  entry is made.
+  entry holds only PAD, since a disable leaves no atoms in the buffer, and the padding takes the core copy of
+  ATBID in that record (section ATB master).
+- If ENABLE returns to 0 in the core copy while its enable flag still waits, the two cancel and no entry is made.
+  A disable flag that waits is kept when ENABLE returns to 1. The disable joins a record as usual, and the enable
+  joins a later record and starts a new trace.
 
 Sync
 ----
@@ -477,18 +481,21 @@ Every row that the packer writes carries the ATB ID of its trace, and the ID tra
 trace buffer and the row FIFO. ``atb_id`` is loaded from it when the master takes the row, so it is the same for
 both beats of a row, and a row leaves under the ID that it was written with, however long it waits.
 
-- A trace takes the core copy of ATBID in the record that its enable joins, and every row of the trace, its last
-  padded row included, leaves under that ID. A write of ATBID while tracing is enabled takes effect at the next
-  enable, since an ATB trace source changes its ID only while it is disabled.
-- The ID changes only at the first row of a trace, which begins with alignment and trace-on. A row of padding
-  alone, made for a flush while tracing is disabled, carries the ID of the last trace, or 0x10 if no trace has
-  started since a core or ATB reset.
-- The trace buffer records one change of ID at a time, at the first row written with the new ID. While that change
-  has not been reached by the read side, or rows of the previous ID have not yet been written, the first group of
-  a trace under yet another ID waits at the packer's input. The record queue then fills and raises
-  ``retire_stall`` through its threshold (and QUEUE_STALLED, revision 1.2), so no record is lost, and the rows
-  follow once the read side has reached the recorded row.
-- A core or ATB reset empties the trace buffer and clears its change record.
+- A trace takes the core copy of ATBID in the record that its enable joins, so a write of ATBID that reaches the
+  copy while the enable flag waits is taken. Every row of the trace, its last padded row included, leaves under
+  that ID. A write of ATBID while tracing is enabled takes effect at the next enable, since an ATB trace source
+  changes its ID only while it is disabled.
+- The ID changes only at the first row of a trace, which begins with alignment and trace-on, and at a row of
+  padding alone, made for a flush while tracing is disabled. That row takes the core copy of ATBID in the record
+  that its flush joins.
+- The trace buffer records one change of ID at a time, at the first row written with the new ID. The packer takes
+  the ID of a trace, or of padding alone, with its first group. A first group under another ID than the last one
+  taken waits at the packer's input until a row under that last ID has been written to the trace buffer and no
+  change of ID is unread. While tracing is enabled the record queue then fills and raises ``retire_stall`` through
+  its threshold, so no record is lost, and the rows follow once the read side has reached the recorded row. Note
+  that QUEUE_STALLED (revision 1.2) is then set, although the cause is the ATB side. The stall can also outlast
+  tracing, while ENABLED reads 0, if traces disabled meanwhile keep their entries in the queue.
+- A core or ATB reset empties the trace buffer and the packer's list of IDs, and clears the change record.
 
 The master takes no row until its configuration copy is valid, so after every ATB reset it waits for the next copy.
 
@@ -683,7 +690,7 @@ be dropped, but only whole. Each reset alone has one outcome, whatever was writt
 - ``retire_stall`` rises at once. The core sees it and presents only stall cycles from the third cycle on. The
   records that the core presents while the core domain is in reset are lost.
 - Every record, packet and row in the core domain is discarded (record queue, slots, packer, trace buffer
-  pointers, run and atom state, flush mark, ATB ID change), and the row FIFO is emptied on both sides.
+  pointers, run and atom state, flush mark, ATB ID change and ID list), and the row FIFO is emptied on both sides.
 - The ATB master finishes the row that it holds. A pending flush is answered once the master holds no row.
 - After the reset ``retire_stall`` stays high until the core domain holds its configuration copy. Tracing then
   restarts (if enabled) with alignment and trace-on, and a sync at the first waypoint. A flush that reaches the
@@ -701,7 +708,8 @@ be dropped, but only whole. Each reset alone has one outcome, whatever was writt
   the second ``atb_clk`` edge after ``atb_rst_n`` falls until the reset ends, so a beat or a flush answer can still
   be taken at that edge. ``atb_ready``, ``atb_afvalid`` and ``atb_syncreq`` are ignored during the reset.
 - The core domain sees the ATB reset and holds its trace pipeline in a trace restart for as long. The record queue,
-  slots, packer, trace buffer pointers, run and atom state, base address, flush mark and ATB ID change are cleared,
+  slots, packer and its ID list, trace buffer pointers, run and atom state, base address, flush mark and ATB ID
+  change are cleared,
   and records are not traced meanwhile. ``retire_stall`` is not raised for it.
 - When the restart ends, tracing resumes (if enabled) at a row boundary with alignment and trace-on, and a sync at
   the next waypoint. No row from before the reset is sent.
@@ -774,11 +782,15 @@ Requests that meet
      - Each row leaves under the ID that it was written with.
    * - Enable under another ATB ID against rows of the previous trace still in the record queue, the packer or
        the trace buffer
-     - The enable joins the next record, as under the same ID. Rows already under way keep the previous ID.
-   * - First group of a trace under a new ATB ID while the trace buffer holds an earlier change of ID not yet read,
-       or rows of the previous ID are not yet written
-     - It waits at the packer's input, and the record queue's threshold raises ``retire_stall``, until the read
-       side has reached the row at which the earlier change begins.
+     - The enable joins as under the same ID (section Events). Rows already under way keep the previous ID.
+   * - First group of a trace, or padding alone, under a new ATB ID against an unread change of ID or against rows
+       of the last ID not yet written
+     - It waits at the packer's input until a row under the last ID has been written and the read side has
+       reached the row at which the earlier change begins. While tracing, the record queue's threshold raises
+       ``retire_stall``.
+   * - Write of ENABLE = 1 while a disable waits to join
+     - The disable is kept, so the trace ends with its padded row, and the enable starts a new trace under the
+       copy of ATBID in its own record.
    * - ``ring_rst_n`` against a frame in flight
      - The frame is dropped, and no register is written by it.
    * - Read pair of STALLS_LO and STALLS_HI against a new snapshot (revision 1.1)

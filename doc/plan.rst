@@ -138,16 +138,22 @@ index and new ID of the first row with another ID) beside the flush mark, and th
 it reads. The ID then travels with the row through the read pipeline and the row FIFO (7 more bits an entry) to the
 master's ID register.
 
-- An enable joins at once, whatever the ID, and lists the core copy of ATBID in the packer (a list of eight,
-  against at most five enables between the merger and the packer's input). The group that starts the trace (its
-  alignment with trace-on, the first packet of a group after the previous trace's padding) takes the next listed
-  ID at the packer's input, and the window and row registers carry it to the buffer. Rows of earlier traces still
-  in the pipeline keep their own ID, and padding alone carries the ID of the last trace.
-- One change record is kept. A starting group under another ID therefore waits at the packer's input while a
-  change is unread, or while rows of the last ID are still between the packer and the buffer. The back end stops
-  and the record queue's threshold stalls the core, as it does for any hold of the back end. The queue threshold
+- An enable joins at once, whatever the ID, and lists the core copy of ATBID in the packer. So does a flush that
+  joins while tracing is off, whose row is padding alone. The group that starts the trace (its alignment with
+  trace-on, the first packet of a group after the previous trace's padding) or holds that padding takes the next
+  listed ID at the packer's input, and the window and row registers carry it to the buffer. Rows of earlier traces
+  still in the pipeline keep their own ID.
+- The list has eight places. At most six IDs are on their way: three enables in the record queue (enable and
+  disable entries alternate, and each joins only while the queue holds fewer than 5 entries), one in the issue and
+  request registers (two successive groups cannot both start a trace, since padding ends every trace), and one
+  flush, since ATB flushes are answered one at a time. The count is redone whenever the back end changes.
+- One change record is kept. A first group under another ID than the last one taken therefore waits at the
+  packer's input until a row under that last ID has been written and no change is unread. The back end stops and
+  the record queue's threshold stalls the core, as it does for any hold of the back end. The queue threshold
   already counts every entry that can arrive once the back end stops, so no record is lost. The wait lasts until
   the read side reaches the recorded row, which can take as long as the ATB side holds ``atb_ready`` low.
+- A disable that waits is never cancelled by ENABLE returning to 1, so every enable after a disable starts a new
+  trace that takes the copy of ATBID in its own record.
 - The ATB copy of the configuration carries no field, and only marks the ATB domain configured.
 
 
