@@ -55,26 +55,6 @@ $(BENCH_SRC)/bench.f: $(BENCH_SRC)/inputs.sha
 .PHONY: bench-src
 bench-src: $(BENCH_SRC)/bench.f
 
-# COVERAGE AND MUTANTS WITHOUT THE RING RUN
-# Sign-off measures coverage and mutants only when every bench run passes, and the issued ring run
-# fails under the revised ID rule (signoff/pending). The same two checks run here on a copy of the
-# configuration whose bench leaves that run out. The judged configuration keeps it.
-WITHOUT_RING := $(BUILD)/without_ring
-
-$(WITHOUT_RING)/design.json: design.json
-	@mkdir -p $(@D)
-	python3 -c 'import json, sys; d = json.load(open("design.json")); \
-	  d["bench"]["plusargs"] = [a for a in d["bench"]["plusargs"] if not a.startswith("+test=ring ")]; \
-	  json.dump(d, sys.stdout, indent=2)' > $@
-
-$(WITHOUT_RING)/trc_without_ring.toml: signoff/trc.toml $(WITHOUT_RING)/design.json
-	sed 's|^design = "design.json"$$|design = "$(WITHOUT_RING)/design.json"|' signoff/trc.toml > $@
-	@grep -q '^design = "$(WITHOUT_RING)/design.json"$$' $@
-
-.PHONY: coverage-without-ring
-coverage-without-ring: $(BENCH_SRC)/bench.f $(WITHOUT_RING)/trc_without_ring.toml
-	signoff run $(WITHOUT_RING)/trc_without_ring.toml --only coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/without_ring
-
 # STAGE STAMPS
 # A stage reruns when the content of its inputs changes. Each stamp holds the hashes of
 # those inputs and the command, and is rewritten only when they differ, so its date moves
@@ -458,7 +438,6 @@ SIGNOFF_FLAGS ?=
 signoff: final gds views views-check views-compare checks sram-gates spares
 	$(MAKE) xprop reset-cross scan-sim vt ir-sources-check sram-activity bench-random-start
 	signoff run signoff/trc.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trc
-	$(MAKE) coverage-without-ring
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -39,7 +39,6 @@ step reset-cross make reset-cross
 step random-start make bench-random-start THREADS="$threads"
 step sram-activity make sram-activity THREADS="$threads"
 step function signoff run signoff/trc.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/signoff/ci-function
-step coverage-without-ring make coverage-without-ring THREADS="$threads"
 step flow make place THREADS="$threads"
 step route make final THREADS="$threads"
 step flow-gate python3 scripts/flow_gate.py
