@@ -757,3 +757,79 @@ specification's four ``atb_clk`` cycles, with about 1 ns of margin to the core s
 row FIFO pointers of its side within two of its cycles and well inside the other side's clear; a trace restart adds
 no stall and no STALLS count; the minimum reset length of 40 ns, since the capture register drives the flops
 directly; no reachable overflow of the change record; and the trace buffer's wrap and empty cases.
+
+Release 2.4
+===========
+
+Release 2.4 mends a fault of release 2.3, row L0 below, which K2's fix had left open. In the change an enable joins
+at once under any ID and lists the core copy of ATBID in the packer, and the first group of the trace takes it at
+the packer's input. The change was reviewed from the requirements, the plan and the interface specification alone,
+by a reviewer who had no part in it and read no RTL. Rows L1 to L6 are the review's findings against the first
+version of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L0
+     - Traces under 0x21 and 0x22 wait behind ``atb_ready`` low (a change recorded), a flush while tracing is off
+       under 0x23 waits at the packer's input, then ATBID = 0x24 and CTRL = 1: the enable waited for the pipeline
+       to empty, which the held group prevented, so about 6,000 records went untraced with ``retire_stall`` low
+       and STATUS reading ENABLED and not STALLED. A disabled 0x23 trace held the same way.
+     - serious
+     - An enable joins at once. The starting group takes its listed ID at the packer's input and only that group
+       waits there, under the record queue's stall.
+     - the bench's ``ring_reset`` run, revision 1.3 parts ``enable_wait`` and ``enable_wait_disabled``
+   * - L1
+     - A disable waits (buffer at STALL_LEVEL or the queue at its threshold, or after a ring reset), then ATBID =
+       0x22 and CTRL = 1 reach the copy first: the two cancelled, so the 0x21 trace ran on under 0x21 after ATBID
+       had been rewritten.
+     - serious
+     - A waiting disable is never cancelled. The trace ends with its padded row, and the enable starts a new trace.
+     - the bench's ``ring_reset`` run, revision 1.4 part ``disable_kept``
+   * - L2
+     - Trace under 0x21, disable, ATBID = 0x30 (0x21 given to another source), then an ATB flush: the first version
+       sent the row of padding alone under 0x21, into the other source's stream.
+     - serious
+     - A flush while tracing is off lists the copy of ATBID like an enable, and its padding takes it at the
+       packer's input under the same hold.
+     - the bench's ``ring_reset`` run, revision 1.4 part ``padding_copy``
+   * - L3
+     - The plan let a start under a third ID pass once no row of the last ID was between the packer and the
+       buffer, while its bytes could still be in the packer's window, which would need a second change record.
+     - serious, as written in the plan
+     - The design holds a start until a row under the last ID taken has been written and no change is unread.
+       The plan and the specification now state that rule once.
+     - the bench's ``ring_reset`` run, revision 1.4 part ``back_to_back``, and the trace buffer's assertion that no
+       change is recorded while one is unread, in every bench run
+   * - L4
+     - A held start stalls the core through the queue, so QUEUE_STALLED is set although the cause is the ATB side,
+       and the stall can outlast tracing while ENABLED reads 0.
+     - minor
+     - The specification states both (section ATB master).
+     - the revision 1.3 parts, for QUEUE_STALLED during a held start; the stall after tracing ends is not covered
+   * - L5
+     - The specification named revision 1.1 only, while it carried the ID rules of releases 2.3 and 2.4.
+     - minor
+     - Its opening now says which release it describes and what each revision and release added.
+     - none needed
+   * - L6
+     - Left open: the bound of the ID list, the list in the reset clear lists, "joins the next record" against the
+       event thresholds, and an ATBID write that reaches the copy while an enable waits.
+     - minor
+     - The plan derives the bound (six of eight places) and the packer asserts that the list never overflows. The
+       clear lists name the list, Requests that meet refers to Events, and the specification says that the waiting
+       enable takes the new ATBID.
+     - the packer's assertions in every bench run; an ATBID write during a waiting enable is not covered
+
+The reviewer also worked, and found holding: alignment with trace-on is always the first packet of a group and starts
+a row, so no string mixes two traces; a flush on the enable's own record gives a marked row under the new ID; the
+record queue's threshold sum of 11 entries still holds when a start is held in the middle of a burst; a held start
+lowers the bytes in flight, so STALL_LEVEL keeps its margin; every wait of an enable comes with a stall condition;
+the flush answer, and the end of every held start once the read side drains; a core, ATB or ring reset at each point
+of a held start; and a trace of one record.
