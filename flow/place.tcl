@@ -195,9 +195,12 @@ make_region north_centre [concat [output_register retire_stall] [insts_matching 
 
 # GLOBAL PLACEMENT
 # A target density of 0.43 leaves room for the repair buffers and legalisation under the
-# 60% limit. At 0.45 the revised netlist, at 55.1% in the frozen outline, piled the record
-# queue's lane 4 read multiplexers at the lane's inner corner by the centre to 62.8% in one
-# bin (run R25).
+# 60% limit. The lane slices next to the centre are pulled into their inner corners by the
+# central issue logic, and global placement alone left those two bins at 67% (run R28), so
+# the cells of lanes 3 and 4 get a second site of padding on each side.
+set inner_lanes [dict keys [dict filter $lane_of script {inst lane} { expr {$lane == 3 || $lane == 4} }]]
+set_placement_padding -instances $inner_lanes -left 2 -right 2
+puts "PLACE padding two sites each side on [llength $inner_lanes] cells of lanes 3 and 4"
 global_placement -timing_driven -density 0.43 -overflow 0.05 {*}[run_hook placement_seed]
 
 # SCAN STITCHING
