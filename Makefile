@@ -40,7 +40,7 @@ help:
 # The testbench and the reference model are kept as issued. Each revision's bench parts are a patch
 # that make applies to a copy in $(BENCH_SRC), which sign-off and every simulation read.
 BENCH_SRC := $(BUILD)/bench/src
-BENCH_PATCHES := tb/revision_1_2.patch tb/revision_1_3.patch
+BENCH_PATCHES := tb/revision_1_2.patch tb/revision_1_3.patch tb/revision_1_4.patch
 BENCH_COPIED := model/trc_model_pkg.sv tb/trc_tb.sv
 
 $(BENCH_SRC)/inputs.sha: FORCE
