@@ -1,19 +1,19 @@
 name,figure,value
 trc,bench_records_per_cycle,1
 trc,bench_stall_low_buffer_cycles,0
-trc,cell_area_um2,13669.8
+trc,cell_area_um2,13642.9
 trc,core_area_um2,49268.7
 trc,die_area_um2,49268.7
 trc,excepted_endpoints,2286
 trc,exceptions,27
-trc,hold_slack_ns,0.006269
+trc,hold_slack_ns,0.00732
 trc,max_delays_ns,15.9397
 trc,period_ns,0.689655
-trc,power_mw,109.21
-trc,setup_slack_ns,0.015849
-trc,synth_cells,59391
-trc,timed_endpoints,98302
-trc,wire_length_um,1.20697e+06
+trc,power_mw,109.505
+trc,setup_slack_ns,0.020522
+trc,synth_cells,59113
+trc,timed_endpoints,98822
+trc,wire_length_um,1.16459e+06
 trc_eco1,bench_records_per_cycle,1
 trc_eco1,bench_stall_low_buffer_cycles,0
 trc_eco1,cell_area_um2,13419.9
