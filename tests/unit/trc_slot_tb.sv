@@ -50,7 +50,10 @@ module trc_slot_tb;
         request.count = 4'($urandom_range(7, 1));
         request.atom_bits = 8'($urandom);
       end
-      REQUEST_PAD: request.mark = 1'($urandom);
+      REQUEST_PAD: begin
+        request.mark = 1'($urandom);
+        request.pad_alone = 1'($urandom);
+      end
       REQUEST_FILL: begin
         request.count = 4'(ATOM_CAPACITY);
         request.atom_bits = 8'($urandom);
@@ -77,7 +80,7 @@ module trc_slot_tb;
       REQUEST_CYCLE_COUNT: return $sformatf("cycle count K=%0d N=%0d", request.count,
                                             longint'(request.value[RUN_WIDTH-1:0]) + 1);
       REQUEST_FLUSH_ATOM, REQUEST_FILL: return $sformatf("atoms n=%0d bits %02h", request.count, request.atom_bits);
-      REQUEST_PAD: return $sformatf("padding, mark %0d", request.mark);
+      REQUEST_PAD: return $sformatf("padding, mark %0d, alone %0d", request.mark, request.pad_alone);
       REQUEST_WAYPOINT: return $sformatf("%s class %0d lane %0d, %0d atoms, target %012h",
                                          request.sync ? "sync" : "waypoint", request.class_code, request.lane,
                                          request.count, request.value);
@@ -116,9 +119,11 @@ module trc_slot_tb;
     if (request.kind == REQUEST_PAD) begin
       expected.pad = 1'b1;
       expected.mark = request.mark;
+      expected.id_start = request.pad_alone;
       return expected;
     end
 
+    expected.id_start = (request.kind == REQUEST_ALIGN) && request.trace_on;
     encoder.begin_trace();
     case (request.kind)
       REQUEST_ALIGN: encoder.put_align(request.trace_on);
@@ -174,10 +179,10 @@ module trc_slot_tb;
         shown = (packet[slot].length > expected.length) ? packet[slot].length : expected.length;
         if ((packet[slot].data >> (8 * shown)) != '0) shown = PACKET_BYTES;
         if (failures <= SHOWN_FAILURES)
-          $display("UNIT FAIL slot %0d, %s: length %0d, bytes%s, pad %b%b, expected length %0d, bytes%s, pad %b%b", slot,
-                   describe(group_request[slot]), packet[slot].length, bytes_text(packet[slot], shown),
-                   packet[slot].pad, packet[slot].mark, expected.length, bytes_text(expected, shown), expected.pad,
-                   expected.mark);
+          $display("UNIT FAIL slot %0d, %s: length %0d, bytes%s, pad %b%b, ID start %b, expected length %0d, bytes%s, pad %b%b, ID start %b",
+                   slot, describe(group_request[slot]), packet[slot].length, bytes_text(packet[slot], shown),
+                   packet[slot].pad, packet[slot].mark, packet[slot].id_start, expected.length,
+                   bytes_text(expected, shown), expected.pad, expected.mark, expected.id_start);
       end
     end
   endtask
@@ -211,13 +216,14 @@ module trc_slot_tb;
     end
 
     // Alignment, padding and no request in every slot
-    for (int kind = 0; kind < 5; kind++) begin
+    for (int kind = 0; kind < 6; kind++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         group_request[slot] = '0;
-        group_request[slot].valid = (kind != 4);
+        group_request[slot].valid = (kind != 5);
         group_request[slot].kind = (kind < 2) ? REQUEST_ALIGN : REQUEST_PAD;
         group_request[slot].trace_on = (kind == 1);
         group_request[slot].mark = (kind == 3);
+        group_request[slot].pad_alone = (kind == 4);
       end
       check_group();
     end
