@@ -12,10 +12,10 @@ the cluster's register ring. The cluster places one instance in the strip betwee
 all, and every instance is the same hardened block (level ``trc``, cell ``trc_top``) with no strap. These notes give
 what the cluster owner needs to drop the block in. The port behaviour is specified in the interface specification.
 
-These notes describe release 2.3 (layout R26, sign-off run SO19), laid out anew from the RTL of revision 1.2 with two
-mends. Its abstract is the file of releases 1.0 to 2.2 byte for byte, so the pin, abstract and reserved-track
-figures of run R15 below hold for it. Figures that were not measured again on R26 name the run that gave them. What
-changed for the cluster is listed in sections Release 2.3 to Release 1.1.
+These notes describe release 2.4 (layout R29, sign-off run SO20). Its abstract is the file of releases 1.0 to 2.3
+byte for byte, so the pin, abstract and reserved-track figures of run R15 below hold for it. Figures that were not
+measured again on R29 name the run that gave them. What changed for the cluster is listed in sections Release 2.4
+to Release 1.1.
 
 
 Placement
@@ -53,7 +53,7 @@ With no gap, global routing finds no track across the west neighbour's edge to t
 session ends with an error. A run that let global routing overflow went on to detailed routing and left 184
 violations after 243 s, shorts and end-of-line keep-outs against the obstructions among them. At one tile the
 routing session takes under a second and the whole check under two seconds. The views check repeats the one-tile
-case on every rebuilt abstract, and it passed on R26's (run REL9).
+case on every rebuilt abstract, and it passed on R29's (run SO20).
 
 The check routed the gap with nothing else in it. The cluster therefore keeps the one-tile gap free of cells, and
 of M1 to M5 shapes other than the wires to these pins, unless it repeats the check with its own content. At the
@@ -61,7 +61,7 @@ east and west ends of a row the same holds for the tile next to the block's west
 room only for the ring's output wires.
 
 Pins (run R15, from the routed DEF, centre of each pin, every pin 0.024 um wide and 0.084 um deep). The views check
-finds every pin shape of the abstract in R26's routed DEF and GDS (run REL9).
+finds every pin shape of the abstract in R29's routed DEF and GDS (run SO20).
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +117,7 @@ Reserved tracks
 
 Every fifth track of M6 and M7 is reserved for the cluster's core-to-L2 routing, and the block puts no shape on
 them, supply straps included. That is 324 tracks on M6 and 1,485 on M7 (R15), and ``make views`` checks the
-abstract's openings against R26's routed DEF. The pattern continues across copies only in R0 on the 8.64 um tile.
+abstract's openings against R29's routed DEF. The pattern continues across copies only in R0 on the 8.64 um tile.
 In the abstract the M6 and M7 obstructions carry a design rule width of 0.032 um, because without it the kit's
 spacing table asks 0.072 um to the merged obstruction, which no opening gives.
 
@@ -152,7 +152,7 @@ Power
 
 The supply pins are the M9 straps, 79 for each of VDD and VSS on R15, 2.0 um wide, in VSS and VDD pairs every
 6.0 um. The first VSS strap is centred at x = 2.1 um and the last VDD strap at 473.1 um, so the pattern is centred
-on the block. Later layouts keep the grid, and the IR feed point check passed on R26 (run REL9). Because the copy
+on the block. Later layouts keep the grid, and the IR feed point check passed on R29 (run SO20). Because the copy
 pitch is not a whole number of 6.0 um pitches, the pattern moves from one copy to the next by the copy pitch modulo
 6.0 um, 3.84 um with the one-tile gap (483.84 um pitch), and the cluster's grid must land on each copy's own straps.
 The straps run the whole height and are fed only at their north and south ends, where the cluster's grid must reach
@@ -168,16 +168,16 @@ Block, from both ends of every M9 strap to its cells     1%      7 mV
 Power per copy at TT, all three clocks at their functional periods:
 
 ==========================================================  =========  ============
-Case                                                        Power      Run (on R26)
+Case                                                        Power      Run (on R29)
 ==========================================================  =========  ============
-Sustained workload (``+test=workload +seed=1``)             109.21 mW  SO19
-Tracing off (ENABLE at 0)                                   77.95 mW   PI3
-Busiest bench run (``+test=waypoints +seed=2``)             109.74 mW  PK4
+Sustained workload (``+test=workload +seed=1``)             109.5 mW   SO20
+Tracing off (ENABLE at 0)                                   77.98 mW   PI4
+Busiest bench run (``+test=waypoints +seed=2``)             109.7 mW   PK5
 ==========================================================  =========  ============
 
 The busiest run writes the most trace per cycle, so its figure is the one for the cluster's power budget at full
 trace traffic. Every figure includes sign-off's allowance of 3 mW for each of the 20 SRAMs (60 mW). The static IR
-drop was 0.50% on VDD and 0.49% on VSS in SO19, fed from both ends of every M9 strap. That figure is an upper bound
+drop was 0.52% on VDD and 0.52% on VSS in SO20, fed from both ends of every M9 strap. That figure is an upper bound
 on the specification's case, because sign-off counts each SRAM at its Liberty power plus 3 mW where the
 specification takes 3 mW per active SRAM.
 
@@ -201,24 +201,23 @@ Clock insertion delay
 =====================
 
 The cluster balances each clock against the block's insertion delay, from the clock pin to the register and SRAM
-clock pins (skew script, extracted wires). R26's records give it for core_clk at SS alone, with a core_clk skew of
-48.7 ps at SS, 38.4 ps at TT and 35.4 ps at FF. The other rows are release 2.0's (run R16). R21 and R26 built new
-trees, so these rows give the size of each delay and not release 2.3's value. R26's timing models carry their
-own clock tree delay for every clock and corner (section Timing models).
+clock pins (skew script over every sink, extracted wires, run R29). The core_clk skew is 48.2 ps at SS, 38.3 ps at
+TT and 36.0 ps at FF. The timing models carry their own clock tree delay for every clock and corner (section
+Timing models).
 
-=========  ==========  ============  =============  ============  ======
-Corner     Clock       Min (ps)      Mean (ps)      Max (ps)      Run
-=========  ==========  ============  =============  ============  ======
-SS         core_clk    334.3         not recorded   382.9         R26
-SS         atb_clk     272.3         279.7          286.9         R16
-SS         ring_clk    387.8         402.9          405.0         R16
-TT         core_clk    234.7         250.8          272.9         R16
-TT         atb_clk     199.3         206.9          212.5         R16
-TT         ring_clk    289.7         301.6          303.4         R16
-FF         core_clk    185.6         202.5          222.0         R16
-FF         atb_clk     157.4         166.1          171.1         R16
-FF         ring_clk    233.9         244.0          245.7         R16
-=========  ==========  ============  =============  ============  ======
+=========  ==========  ============  =============  ============
+Corner     Clock       Min (ps)      Mean (ps)      Max (ps)
+=========  ==========  ============  =============  ============
+SS         core_clk    347.1         366.3          395.3
+SS         atb_clk     256.2         261.9          266.4
+SS         ring_clk    396.0         400.8          414.9
+TT         core_clk    254.3         270.6          292.6
+TT         atb_clk     188.4         194.1          198.0
+TT         ring_clk    295.8         299.6          311.0
+FF         core_clk    200.3         216.5          236.3
+FF         atb_clk     150.5         155.7          159.6
+FF         ring_clk    238.4         241.8          251.6
+=========  ==========  ============  =============  ============
 
 
 Timing at the ports
@@ -283,10 +282,10 @@ that domain's clock. Each reset alone has one outcome, whatever traffic was in f
 Scan
 ====
 
-The block has 16 scan chains (run R26). Chains 0 to 9 hold 1,187 flops and invert, and chains 10 to 15 hold 1,186
-flops and do not. A chain that crosses clock domains passes a lockup latch there. R21 had two, and R26's count
-was not recorded. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 100 MHz with all three clock
-pins driven in phase and ``scan_en`` at 1. The 106 spare flops are on no chain (R26's spare list).
+The block has 16 scan chains (run R29). Chains 0 and 1 hold 1,194 flops and do not invert, and chains 2 to 15
+hold 1,193 flops and invert. A chain that crosses clock domains passes a lockup latch there, two in all (chains 0
+and 15). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 100 MHz with all three clock pins
+driven in phase and ``scan_en`` at 1. The 106 spare flops are on no chain.
 
 From release 2.1 the shift mode times ``scan_en``, with the scan port budget (4 ns after the mean clock arrival at
 the registers at most, and at it at least), so the cluster's scan enable tree may take up to 4 ns. The capture paths
@@ -319,7 +318,7 @@ The frame format and the register map are in the interface specification.
 Hand-off views
 ==============
 
-``make views`` builds the views below into ``build/views`` from the routed block (run R26 for release 2.3). Each
+``make views`` builds the views below into ``build/views`` from the routed block (run R29 for release 2.4). Each
 timing model comes from a session with one mode and one corner loaded. The abstract, the five timing models and
 the spare list are also committed in ``views/``, each headed by the make target and script that wrote it.
 ``make views-commit`` copies rebuilt ones there, and sign-off's rebuilt check fails while a committed view differs
@@ -334,33 +333,33 @@ from the rebuilt one.
      - State
    * - GDS
      - Merged layout of the routed block (``trc_top.gds``)
-     - built (R26)
+     - built (R29)
    * - LEF abstract
      - Outline, pins, obstructions, with the 324 reserved M6 and 1,485 reserved M7 tracks cut open and checked
        against the routed DEF (``trc_top.lef``)
-     - built (R26) and committed, the same file as R15's
+     - built (R29) and committed, the same file as R15's
    * - Liberty, functional mode
      - Timing models at SS, TT and FF (``trc_top_func_ss.lib``, ``trc_top_func_tt.lib``,
        ``trc_top_func_ff.lib``)
-     - built and committed (R26)
+     - built and committed (R29)
    * - Liberty, scan shift
      - Timing models at SS and FF with the shift constraints (``trc_top_shift_ss.lib``,
        ``trc_top_shift_ff.lib``)
-     - built and committed (R26)
+     - built and committed (R29)
    * - Spare list
      - Every spare cell with its group, place and orientation, and each group's nearest free core_clk and
        ring_clk leaf and nearest chain flop (``trc_top_spares.csv``)
-     - built and committed (R26)
+     - built and committed (R29)
    * - Netlist
      - Routed gate-level Verilog (``trc_top.v``)
-     - built (R26)
+     - built (R29)
    * - SPEF
      - Extracted parasitics of the routed block, one file a corner from the kit's single RC set
-     - built (R26)
+     - built (R29)
    * - SDC
      - Both modes' constraints as written by the timer, without ``set_driving_cell`` (``trc_top.sdc`` and
        ``trc_top_shift.sdc``)
-     - built (R26)
+     - built (R29)
    * - Rule scripts
      - ``flow/rules.tcl``, which makes the manufacturability rules (padding, reserved tracks, clock layers) from
        the kit, and ``scripts/rules_report.py``, which reports them on a routed DEF (``make cluster-rules``)
@@ -370,7 +369,7 @@ Timing models
 -------------
 
 Every model is one cell ``trc_top`` with all 714 signal pins and the supply pins ``VDD`` and ``VSS``. The
-models are written without input drivers, so that the cluster counts its own. R26's models contain:
+models are written without input drivers, so that the cluster counts its own. R29's models contain:
 
 - the three clock pins ``core_clk``, ``atb_clk`` and ``ring_clk``, each with its minimum period, minimum
   pulse width and clock tree delay (the shift models time the same three pins at 10 ns);
@@ -381,19 +380,19 @@ models are written without input drivers, so that the cluster counts its own. R2
 - the capacitance of every pin.
 
 The 88 reserved ``retire_data`` bits have no arc, nor has ``atb_bytes``, which is tied to 15, nor ``scan_en`` in
-the functional mode, which holds it at 0. Every arc is on the rising edge. The clock tree delay that R26's models
+the functional mode, which holds it at 0. Every arc is on the rising edge. The clock tree delay that R29's models
 give at zero input slew is:
 
 =========  ================  ================  ================
 Corner     core_clk (ps)     atb_clk (ps)      ring_clk (ps)
 =========  ================  ================  ================
-SS         290.8 to 355.1    204.6 to 222.9    281.6 to 314.6
-TT         218.4 to 267.4    153.2 to 167.6    215.8 to 243.1
-FF         175.6 to 219.2    123.9 to 136.9    177.9 to 202.3
+SS         298.3 to 358.6    210.5 to 231.6    339.7 to 370.2
+TT         220.8 to 267.3    158.1 to 175.1    257.1 to 280.9
+FF         176.0 to 217.4    128.6 to 143.4    210.1 to 229.8
 =========  ================  ================  ================
 
-These are the model's own figures, not the spread over every sink. At SS the routed tree of R26 reaches the
-core_clk registers and SRAM clock pins from 334.3 to 382.9 ps.
+These are the model's own figures, not the spread over every sink. At SS the routed tree of R29 reaches the
+core_clk registers and SRAM clock pins from 347.1 to 395.3 ps.
 
 Views check
 -----------
@@ -404,45 +403,73 @@ flat with its SPEF, at the same mode and corner. A difference over 1% of the por
 that is bounded by ``set_max_delay`` alone is held to 1% of the fastest clock of the mode. The same target
 checks that the abstract, the routed netlist, the routed DEF and the GDS have the same pins, that every pin
 shape of the abstract is a pin shape of the DEF and of the GDS on the same layer, and that the outline and
-origin agree. It took under a minute on R15.
+origin agree.
 
 Two differences between a model and the flat block are taken out before the comparison:
 
 - Port budgets count from a register of the block near the mean clock arrival, which the top cannot name. The
-  model's slack is therefore moved by that register's arrival (231.2 to 381.2 ps at SS on R15). The cluster must
+  model's slack is therefore moved by that register's arrival (207.6 to 374.2 ps at SS on R29). The cluster must
   add the block's own insertion delay to its budgets in the same way.
 - Bounds that ignore clock latency (the resets and scan ports in the functional mode, the functional ports in
   shift) see no latency in the block, while the model's arc counts the insertion delay to the register. The
-  model's slack is moved by that register's arrival, up to 381.2 ps at SS on R15. At the top, such a bound
+  model's slack is moved by that register's arrival, up to 388.7 ps at SS on R29. At the top, such a bound
   read against the models is that much too optimistic.
 
-The last figures recorded per model are R15's:
+The figures per model on R29 (``make views-check`` in run SO20):
 
 =============  ==========  ===================  =========================  ======================
 Mode, corner   Checks      Worst difference     Port                       Share of the period
 =============  ==========  ===================  =========================  ======================
-func SS        1,207       -0.49 ps             ``scan_out[10]`` setup     0.07% of core_clk
-func TT        1,207       -0.54 ps             ``scan_out[14]`` setup     0.08% of core_clk
-func FF        1,207       -0.58 ps             ``ring_rst_n`` setup       0.08% of core_clk
-shift SS       656         -5.36 ps             ``atb_ready`` setup        0.05% of 10 ns
-shift FF       656         -20.74 ps            ``atb_ready`` setup        0.21% of 10 ns
+func SS        1,207       -0.55 ps             ``scan_out[14]`` setup     0.08% of core_clk
+func TT        1,207       -0.70 ps             ``scan_out[14]`` setup     0.10% of core_clk
+func FF        1,207       -0.40 ps             ``scan_out[0]`` setup      0.06% of core_clk
+shift SS       662         -1.39 ps             ``ring_out_valid`` setup   0.01% of 10 ns
+shift FF       662         -0.66 ps             ``ring_out_valid`` setup   0.01% of 10 ns
 =============  ==========  ===================  =========================  ======================
 
 The abstract passed all nine pin and outline checks, with 872 pin shapes on the same boxes in the LEF, the DEF
-and the GDS (R15). On R21 the worst difference was 0.95 ps at ``core_rst_n`` (0.14% of core_clk, functional mode
-at FF) and 0.01% of the period in shift. R26's models passed the check in run REL9, whose differences were not
-recorded.
+and the GDS (R29).
 
 Notes for the cluster:
 
 - The timing models leave out exceptions given with ``-through`` or ``-to``. Two such exceptions bound the
   ``scan_out`` ports. The same SDC at the top applies them again, and the check then finds the ``scan_out``
   slacks within 0.7 ps of the block's (R15).
-- Timed without drivers, the worst hold is +16.3, +10.9 and +8.0 ps at SS, TT and FF in the functional mode,
-  and +14.8 ps at SS and +8.0 ps at FF in shift (run R15). Port hold depends on the cluster's own drivers, which
+- Timed without drivers, the worst hold is +22.0, +6.7 and +7.8 ps at SS, TT and FF in the functional mode,
+  and +21.3 ps at SS and +8.0 ps at FF in shift (run R29). Port hold depends on the cluster's own drivers, which
   the models' hold arcs let it time. With the specification's ``BUFx4`` drivers, sign-off meets hold in both
-  modes (SO19: +6.3 ps at FF in the functional mode, +7.3 ps in shift).
+  modes (SO20: +7.3 ps at FF in both modes).
 - The abstract's obstruction reaches 0.023 um past the die at the north and south edges.
+
+
+Release 2.4
+===========
+
+Release 2.4 mends how an enable meets a change of ATB ID, and it is laid out anew (run R29) in the frozen outline.
+``make views-compare`` finds every pin, the outline and every reserved track of release 2.0's abstract kept, and
+the abstract is release 2.3's byte for byte.
+
+What changes for the cluster:
+
+- ATB IDs. An enable joins at once under any ID, so no record goes untraced while ``retire_stall`` is low. The
+  first rows of a trace under a new ID can wait behind an unread change of ID, and the core is then stalled through
+  the record queue (STATUS.QUEUE_STALLED) until the ATB side has read past the earlier change. A row of padding
+  alone, made for a flush while tracing is off, leaves under the copy's ATBID, so a copy whose ID has been given to
+  another source sends no padding under it. A disable that waits is never cancelled, so the ring master's
+  disable, ATBID write and enable always start a new trace under the new ID (interface specification, sections
+  Events and ATB master).
+- Masks. Every layer changes, since the block is placed and routed again.
+- The timing models are rebuilt from R29 and committed in ``views/``. The core_clk insertion delay at SS is 347.1 to
+  395.3 ps (skew 48.2 ps), against 334.3 to 382.9 ps in release 2.3 (section Clock insertion delay).
+- The spare list ``views/trc_top_spares.csv`` is rebuilt for R29: the same 73 groups at the same places, none taken.
+- Scan: chains 0 and 1 hold 1,194 flops and do not invert, chains 2 to 15 hold 1,193 and invert, so a test program
+  takes release 2.4's chain table.
+- Power per copy at TT on the workload run is 109.5 mW (run SO20), against 109.21 mW in release 2.3, and 109.7 mW on the
+  busiest bench run (run PK5), against 109.74 mW (run PK4).
+
+What does not change: the ports, pin shapes and pin order, the outline, the reserved tracks, the abstract, the
+placement rule and the keep-out between copies, the IR feed points, the supply grid, and the functional and shift
+SDC.
 
 
 Release 2.3

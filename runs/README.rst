@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something. Figures are at the SS corner, with ideal clocks
 up to placement and extracted wires from R3 on, unless the row says otherwise. Hold is the
 worst hold slack at FF. Area is the placed standard-cell area, without the SRAMs. Stages not
-reached are left empty. ``signoff.csv`` holds the figures of run SO19 for sign-off's record
-check (release 2.3), and those of SO16 and SO17 under ``trc_eco2`` for release 2.2's ECO, written
+reached are left empty. ``signoff.csv`` holds the figures of run SO20 for sign-off's record
+check (release 2.4), and those of SO16 and SO17 under ``trc_eco2`` for release 2.2's ECO, written
 by ``signoff run --record``.
 
 .. list-table::
@@ -1144,3 +1144,83 @@ by ``signoff run --record``.
      - 
      - 77.95 mW tracing off, 109.74 mW on the busiest run
      - `release_2_3.rst <release_2_3.rst>`_
+   * - R27
+     - 4c0f5c5, first version of the mend
+     - final
+     - +10.7
+     - 0
+     - +8.1
+     - not kept
+     - 0
+     - 83,651 cells; superseded by the second version
+     - `release_2_4.rst <release_2_4.rst>`_
+   * - R28
+     - 6fb2503, padding copy and kept disable
+     - final
+     - +11.9
+     - 0
+     - +8.0
+     - 8 (route 8)
+     - 0
+     - 81,813 cells; density 65.3% and 63.7% in two bins
+     - `release_2_4.rst <release_2_4.rst>`_
+   * - R29
+     - 440b36c, second site of padding on lanes 3 and 4
+     - final
+     - +11.7
+     - 0
+     - +8.0
+     - 9 (route 25)
+     - 0
+     - 83,251 cells, 908 spares; every bin within 58.9%; release 2.4 layout
+     - `release_2_4.rst <release_2_4.rst>`_
+   * - FN1
+     - 2ee1997, ``signoff run --only lock,design,bench,mutants,coverage``
+     - sign-off (function)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SIGNOFF PARTIAL, 5 of 5 run passed: lines 100%, branches 99.7%, mutants 90% and 75% (control), eight survivors
+     - `release_2_4.rst <release_2_4.rst>`_
+   * - B2
+     - 8dd3176, ``make bench`` in both simulators, the parts alone
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs in each simulator; the five new parts alone pass seeds 1 to 8 (and 1 to 4 in the second simulator)
+     - `release_2_4.rst <release_2_4.rst>`_
+   * - SO20
+     - R29 with 3a4c368's views, ``make signoff SIGNOFF_FLAGS=--record``
+     - sign-off
+     - +20.5
+     - 0
+     - +7.3
+     - 
+     - 0 (drc deck)
+     - SIGNOFF PASS, 29 checks; 109.5 mW; bench without the revision 1.4 parts, which came after it started
+     - `release_2_4.rst <release_2_4.rst>`_
+   * - PI4, PK5
+     - R29, ``make power-idle`` and ``make power-peak``
+     - sign-off (power)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 77.98 mW tracing off, 109.7 mW on the busiest run
+     - `release_2_4.rst <release_2_4.rst>`_
+   * - CI8
+     - 86eeefd, clean clone, empty home folder, ``.ci/run`` at 8 threads beside the release run
+     - CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 19 of 20 steps passed, 62 min; the slot unit test failed, mended in 5bd64bf; equivalence checker EQUIVALENT in 17 s
+     - `release_2_4.rst <release_2_4.rst>`_
