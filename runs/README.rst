@@ -1224,3 +1224,23 @@ by ``signoff run --record``.
      - 
      - 19 of 20 steps passed, 62 min; the slot unit test failed, mended in 5bd64bf; equivalence checker EQUIVALENT in 17 s
      - `release_2_4.rst <release_2_4.rst>`_
+   * - REL10
+     - 86eeefd, fresh clone not pulled forward, empty build folder, ``make signoff THREADS=8``
+     - sign-off, whole
+     - +20.5
+     - 0
+     - +7.3
+     - 9 (route 25)
+     - 0 (drc deck)
+     - SIGNOFF PASS, 30 checks, SO20's record 17 of 17; R29's DEF rebuilt byte for byte
+     - `release_2_4.rst <release_2_4.rst>`_
+   * - CI9
+     - ac21b86, clean clone, empty home folder, ``.ci/run`` at 8 threads
+     - CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20 of 20 steps passed, 60 min
+     - `release_2_4.rst <release_2_4.rst>`_

@@ -158,3 +158,30 @@ Workload (sign-off run)                                   109.21 mW  109.5 mW
 Tracing off (``signoff/trc_idle.toml``)                   77.95 mW   77.98 mW
 Busiest bench run, waypoints (``signoff/trc_peak.toml``)  109.74 mW  109.7 mW
 ========================================================  =========  =========
+
+Release run (REL10) and CI (CI8, CI9)
+-------------------------------------
+
+REL10 is ``make signoff THREADS=8`` in a fresh clone of 86eeefd with an empty build folder, not pulled forward
+(94 minutes, with CI8 beside it). The flow rebuilt R29: the routed DEF and the skew report equal the working
+folder's byte for byte. Every project check passed, the density check with no bin listed. The bench now carried
+the revision 1.4 parts, and sign-off's figures equal SO20's.
+
+::
+
+    PASS  bench        17 of 17 items passed, 956 s
+    PASS  coverage     3 of 3 items passed, 1148 s
+    PASS  gatesim      24 of 24 items passed, 1590 s
+    PASS  mutants      2 of 2 items passed, 1820 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS trc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI8 ran ``.ci/run`` in another clean clone of 86eeefd with an empty home folder, beside REL10 and the power runs
+(62 minutes): 19 of 20 steps passed. The slot unit test failed on every alignment with trace-on, because it compared
+whole packets and did not expect the new ID start bit. 5bd64bf makes it expect the bit for an alignment with
+trace-on and for padding alone, and draw padding alone in its requests. It then passes, and fails on a slot that
+leaves the bit off padding alone. The equivalence checker proved R29's routed netlist equal to the RTL in 17 s.
+CI9 ran ``.ci/run`` the same way on ac21b86, which has the mended test: 20 of 20 steps passed in 60 minutes, of which
+sign-off's function step (bench, coverage and mutants) took 18 and the random-start and SRAM activity runs 10 each.
+
+Not run for release 2.4: a release run with ``--release``.
